@@ -1,9 +1,13 @@
 # Routing settings
 
-# Reserve part of each layer's tracks for the detailed router. At 0.25 the
-# access unit overflowed after 50 rounds, at 0.15 it routed in 5 with 58%
-# of the tracks used.
-set route_layer_adjustments {M2 0.15 M3 0.15 M4 0.15 M5 0.15}
+# Reserve part of each layer's tracks for the detailed router. At the 54%
+# footprint a quarter routed globally without overflow on the first pass
+# (run A1), and the detailed router started from 12,703 violations. The
+# 0.15 of the 44% trial footprint leaves the detailed router less room.
+set route_layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25}
+
+# Routing stages run at eight threads, pinned, so that they repeat exactly
+set_thread_count 8
 set route_end_iteration 64
 set route_repair_rounds 1
 
