@@ -59,8 +59,11 @@ proc balance_partition_clocks {} {
   global balance_buffer balance_tolerance balance_max_buffers
   set block [ord::get_db_block]
   set buffer_master [[ord::get_db] findMaster $balance_buffer]
+  restitch_chains_in_tree_order $::out/scan_chains.txt
+  detailed_placement
   estimate_parasitics -placement
   set_propagated_clock [get_clocks clk]
+  balance_gate_clocks
   set tile_mean [lindex [lindex [dict values [flop_insertion clk]] 0] 0]
   puts [format "clock: tile flops' mean arrival %.1f ps" [expr {$tile_mean * 1000}]]
 
@@ -111,6 +114,335 @@ proc balance_partition_clocks {} {
       [expr {([pin_arrival $iterm] + $mean) * 1000}] [expr {$tile_mean * 1000}]]
   }
   balance_register_clock $tile_mean
+}
+
+# Order each scan chain's flops by the clock tree. Stitched by location, the
+# tile's chains changed leaf clock net at 4,657 of their 5,230 hops (tree of
+# run K4): neighbours in a row hang on different gated branches, which part
+# at the root. Every such hop then carries the on-chip variation of about
+# 450 ps of clock path that the two flops do not share, about 45 ps at the
+# specification's 5% derates, more than a flop's own clock-to-output, and
+# hold repair buffered nearly every hop. Here each chain keeps its flops, its
+# ports and its length, so its inversions are unchanged, and visits them in
+# the order of a walk down the tree: the flops of one leaf net together, the
+# leaves of one buffer together, and so on up, each time taking next the
+# branch whose flops lie nearest. The chain report is rewritten to match.
+proc clock_path {iterm} {
+  set path {}
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {$net eq "NULL"} { error "clock: [[$iterm getInst] getName] has a clock pin off any net" }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [linsert [lreverse $path] 0 [$bterm getName]] }
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} { set driver $candidate }
+    }
+    if {$driver eq ""} { error "clock: net [$net getName] has no driver" }
+    set inst [$driver getInst]
+    lappend path [$inst getName]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      set input [$inst findITerm A]
+      if {$input eq "NULL"} { error "clock: [$inst getName] on a clock path is no buffer or gate" }
+      set net [$input getNet]
+    }
+  }
+  error "clock: no clock port within 64 cells of [[$iterm getInst] getName]"
+}
+
+# Visit a tree of clock paths: a dict of children, each holding its flops
+# under the key "" and its own children by name. Appends flop names to the
+# caller's order and moves the caller's position along.
+proc visit_clock_branch {node order_name position_name} {
+  upvar 1 $order_name order $position_name position
+  set children [dict keys [dict remove $node ""]]
+  set flops {}
+  if {[dict exists $node ""]} { set flops [dict get $node ""] }
+
+  # The flops on this net first, each time the nearest one
+  while {[llength $flops] > 0} {
+    set best 0
+    set best_distance ""
+    set index 0
+    foreach flop $flops {
+      set distance [expr {abs([lindex $flop 1] - [lindex $position 0]) + abs([lindex $flop 2] - [lindex $position 1])}]
+      if {$best_distance eq "" || $distance < $best_distance} { set best $index; set best_distance $distance }
+      incr index
+    }
+    set flop [lindex $flops $best]
+    lappend order [lindex $flop 0]
+    set position [lrange $flop 1 2]
+    set flops [lreplace $flops $best $best]
+  }
+
+  # Then each branch below, nearest first by its flops' centre
+  while {[llength $children] > 0} {
+    set best ""
+    set best_distance ""
+    foreach child $children {
+      lassign [branch_centre [dict get $node $child]] x y
+      set distance [expr {abs($x - [lindex $position 0]) + abs($y - [lindex $position 1])}]
+      if {$best_distance eq "" || $distance < $best_distance} { set best $child; set best_distance $distance }
+    }
+    visit_clock_branch [dict get $node $best] order position
+    set children [lsearch -all -inline -exact -not $children $best]
+  }
+}
+
+proc branch_flops {node} {
+  set flops {}
+  dict for {key value} $node {
+    if {$key eq ""} { lappend flops {*}$value } else { lappend flops {*}[branch_flops $value] }
+  }
+  return $flops
+}
+
+proc branch_centre {node} {
+  set flops [branch_flops $node]
+  set x 0.0
+  set y 0.0
+  foreach flop $flops {
+    set x [expr {$x + [lindex $flop 1]}]
+    set y [expr {$y + [lindex $flop 2]}]
+  }
+  return [list [expr {$x / [llength $flops]}] [expr {$y / [llength $flops]}]]
+}
+
+proc restitch_chains_in_tree_order {report} {
+  set block [ord::get_db_block]
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set headers {}
+  set members [dict create]
+  set chain ""
+  foreach line [split $text "\n"] {
+    if {[string match "chain *" $line]} {
+      set chain [lindex $line 1]
+      lappend headers $line
+      dict set members $chain {}
+    } elseif {[string trim $line] ne ""} {
+      if {$chain eq ""} { error "clock: $report starts with a flop and no chain" }
+      dict lappend members $chain [string trim $line]
+    }
+  }
+  if {[llength $headers] == 0} { error "clock: $report lists no chain" }
+
+  set channel [open $report.new w]
+  set crossings_before 0
+  set crossings_after 0
+  foreach header $headers {
+    set chain [lindex $header 1]
+    set names [dict get $members $chain]
+    set scan_in [lindex $header 7]
+    set scan_out [lindex $header 9]
+    # The chain starts on the net that feeds its first flop now, the port's
+    # own or its input buffer's
+    set in_net [[[$block findInst [lindex $names 0]] findITerm SI] getNet]
+    if {$in_net eq "NULL"} { error "clock: the first flop of chain $chain has no scan input" }
+
+    # Build the tree of this chain's flops by their clock paths
+    set tree [dict create]
+    set leaf_of [dict create]
+    foreach name $names {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} { error "clock: chain $chain flop $name is not in the design" }
+      set path [clock_path [$inst findITerm CLK]]
+      lassign [$inst getLocation] x y
+      set keys [concat $path [list ""]]
+      if {[dict exists $tree {*}$keys]} {
+        dict set tree {*}$keys [concat [dict get $tree {*}$keys] [list [list $name $x $y]]]
+      } else {
+        dict set tree {*}$keys [list [list $name $x $y]]
+      }
+      dict set leaf_of $name [lindex $path end]
+    }
+
+    # Start at the flop nearest the scan input's pin
+    set pin [lindex [[$block findBTerm $scan_in] getBPins] 0]
+    set box [$pin getBBox]
+    set position [list [$box xMin] [$box yMin]]
+    set order {}
+    visit_clock_branch $tree order position
+    if {[llength $order] != [llength $names] || [lsort $order] ne [lsort $names]} {
+      error "clock: chain $chain lost or gained flops in its new order"
+    }
+
+    # Rewire scan_in, the flops and the scan_out driver in the new order
+    set previous $in_net
+    foreach name $order {
+      set si [[$block findInst $name] findITerm SI]
+      $si disconnect
+      $si connect $previous
+      set previous [[[$block findInst $name] findITerm QN] getNet]
+    }
+    set driver [$block findInst "[string map {[ _ ] {}} $scan_out]_driver"]
+    if {$driver eq "NULL"} { error "clock: $scan_out has no driver cell" }
+    [$driver findITerm A] disconnect
+    [$driver findITerm A] connect $previous
+
+    for {set index 1} {$index < [llength $names]} {incr index} {
+      if {[dict get $leaf_of [lindex $names $index]] ne [dict get $leaf_of [lindex $names [expr {$index - 1}]]]} { incr crossings_before }
+      if {[dict get $leaf_of [lindex $order $index]] ne [dict get $leaf_of [lindex $order [expr {$index - 1}]]]} { incr crossings_after }
+    }
+    puts $channel $header
+    foreach name $order { puts $channel "  $name" }
+  }
+  close $channel
+  file rename -force $report.new $report
+  puts "scan: chains restitched in clock tree order, hops between leaf clock nets $crossings_before before, $crossings_after after"
+}
+
+# Delay each clock gate's branch until its flops' mean arrival meets that of
+# the ungated register tree. The tree builder balances the gated branches by
+# its own delay model, and left their flops 335 to 432 ps from the clock
+# port at SS against 415 ps for the ungated ones (tree of run K2). The scan
+# chains, stitched by location, cross between branches at most flops, and
+# hold repair then added 5,135 buffers. Buffers go ahead of the gate's clock
+# pin, in rounds, each round sized by the delay that a buffer gave in the
+# round before.
+set gate_balance_rounds 3
+set gate_balance_step 0.023
+
+proc flop_arrival {name} {
+  set pin [get_pins "$name/CLK"]
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $arrivals clk]} { return "" }
+  return [expr {[lindex [dict values [dict get $arrivals clk]] 0] * 1e9}]
+}
+
+# The clock gate above a flop's clock pin through clock buffers, or "" for
+# a flop on the ungated tree
+proc flop_clock_gate {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} { set driver $candidate }
+    }
+    if {$driver eq ""} { return "" }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} { return $inst }
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} { return "" }
+    set net [$input getNet]
+  }
+  error "clock: no clock gate or port within 64 cells of [[$iterm getInst] getName]"
+}
+
+proc mean_of {values} { expr {[tcl::mathop::+ {*}$values] / double([llength $values])} }
+
+proc balance_gate_clocks {} {
+  global balance_buffer balance_tolerance gate_balance_rounds gate_balance_step
+  set block [ord::get_db_block]
+  set buffer_master [[ord::get_db] findMaster $balance_buffer]
+
+  # Group the tile's flops by their clock gate
+  set groups [dict create]
+  set ungated {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} continue
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+    set gate [flop_clock_gate $clock_pin]
+    if {$gate eq ""} {
+      lappend ungated [$inst getName]
+    } else {
+      dict lappend groups [$gate getName] [$inst getName]
+    }
+  }
+  sta::worst_slack_cmd max
+  set reference {}
+  foreach name $ungated {
+    set arrival [flop_arrival $name]
+    if {$arrival ne ""} { lappend reference $arrival }
+  }
+  if {[llength $reference] == 0} { error "clock: no ungated flop on clk" }
+  set target [mean_of $reference]
+  puts [format "clock: %d ungated flops at %.1f ps, %d clock gates" [llength $reference] \
+    [expr {$target * 1000}] [dict size $groups]]
+
+  set step $gate_balance_step
+  set added_total 0
+  for {set round 1} {$round <= $gate_balance_rounds} {incr round} {
+    sta::worst_slack_cmd max
+    set placed {}
+    set spread {}
+    dict for {gate names} $groups {
+      set arrivals {}
+      foreach name $names {
+        set arrival [flop_arrival $name]
+        if {$arrival ne ""} { lappend arrivals $arrival }
+      }
+      if {[llength $arrivals] == 0} continue
+      set gap [expr {$target - [mean_of $arrivals]}]
+      lappend spread [expr {-$gap}]
+      # Round down in the first round, so that no branch overshoots on the
+      # first estimate of a buffer's delay
+      if {$round == 1} {
+        set count [expr {int(floor($gap / $step))}]
+      } else {
+        set count [expr {int(round($gap / $step))}]
+      }
+      if {$gap < $balance_tolerance || $count < 1} continue
+      set inst [$block findInst $gate]
+      set iterm [$inst findITerm CLK]
+      lassign [$inst getLocation] x y
+      set before [$iterm getNet]
+      for {set index 0} {$index < $count} {incr index} {
+        set name "clk_gate_balance_[string map {/ _ . _} $gate]_${round}_$index"
+        set buffer [odb::dbInst_create $block $buffer_master $name]
+        set new_net [odb::dbNet_create $block ${name}_net]
+        $new_net setSigType CLOCK
+        [$buffer findITerm A] connect [$iterm getNet]
+        [$buffer findITerm Y] connect $new_net
+        $iterm disconnect
+        $iterm connect $new_net
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+      }
+      lappend placed [list $gate $names $gap $count]
+      incr added_total $count
+    }
+    puts [format "clock: round %d, gate branches %.1f to %.1f ps from the ungated flops, %d gates take %d buffers" \
+      $round [expr {[tcl::mathfunc::min {*}$spread] * 1000}] [expr {[tcl::mathfunc::max {*}$spread] * 1000}] \
+      [llength $placed] [tcl::mathop::+ 0 {*}[lmap entry $placed {lindex $entry 3}]]]
+    if {[llength $placed] == 0} break
+
+    # Measure what a buffer gave, for the next round's count
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set gains {}
+    foreach entry $placed {
+      lassign $entry gate names gap count
+      set arrivals {}
+      foreach name $names {
+        set arrival [flop_arrival $name]
+        if {$arrival ne ""} { lappend arrivals $arrival }
+      }
+      set left [expr {$target - [mean_of $arrivals]}]
+      lappend gains [expr {($gap - $left) / $count}]
+    }
+    set step [mean_of $gains]
+    puts [format "clock: round %d, a buffer gave %.1f ps on average" $round [expr {$step * 1000}]]
+    if {$step <= 0.001} { error "clock: gate balance buffers gave no delay" }
+  }
+  sta::worst_slack_cmd max
+  set spread {}
+  dict for {gate names} $groups {
+    set arrivals {}
+    foreach name $names {
+      set arrival [flop_arrival $name]
+      if {$arrival ne ""} { lappend arrivals $arrival }
+    }
+    if {[llength $arrivals]} { lappend spread [expr {[mean_of $arrivals] - $target}] }
+  }
+  puts [format "clock: %d buffers ahead of the clock gates, branches now %.1f to %.1f ps from the ungated flops" \
+    $added_total [expr {[tcl::mathfunc::min {*}$spread] * 1000}] [expr {[tcl::mathfunc::max {*}$spread] * 1000}]]
 }
 
 # Delay the register clock at its port until the register block's flops
