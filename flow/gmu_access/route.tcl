@@ -2,9 +2,14 @@
 
 # Reserve part of each layer's tracks for the detailed router. At the 54%
 # footprint a quarter routed globally without overflow on the first pass
-# (run A1), and the detailed router started from 12,703 violations. The
-# 0.15 of the 44% trial footprint leaves the detailed router less room.
-set route_layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25}
+# (run A1), and the detailed router came down from 12,703 violations to 82
+# in five iterations (run A2, stopped there). With the core links' hold
+# margin the unit has 606 more cells (0.611 of the core after the tree
+# against 0.602), and a quarter left 59 edges overflowed after 50 rounds
+# (A3). A fifth is held back now, and the first pass may carry overflow on
+# to the repair round.
+set route_layer_adjustments {M2 0.2 M3 0.2 M4 0.2 M5 0.2}
+set route_allow_congestion 1
 
 # Routing stages run at eight threads, pinned, so that they repeat exactly
 set_thread_count 8
@@ -17,5 +22,8 @@ set route_repair_rounds 1
 set route_reroute_whole 1
 
 # Leave a few overflowed edges after repair to the detailed router, which
-# has the quarter of each layer that global routing holds back
-set route_overflow_allowed 8
+# has the fifth of each layer that global routing holds back. With the core
+# links' hold margin, 17 edges stayed overflowed after repair (A4), all in
+# one 6 x 5 um spot at the north-east corner, where link 7's store data
+# meets the east edge.
+set route_overflow_allowed 24
