@@ -25,8 +25,12 @@ set lock_x [expr {$west_width + $channel}]
 set width [snap_up [expr {$lock_x + $lock_width + $channel}] 0.432]
 
 # Stand the partitions two rows inside the north and south die edges, where
-# the rows stop, so that no rail lies on an edge out of reach of its vias
-set margin 0.54
+# the rows stop, so that no rail lies on an edge out of reach of its vias.
+# The margin is a whole number of M4 pitches (0.048 um), so that the
+# partitions' horizontal pins stay on the tile's M4 tracks: at 0.54 every
+# one of the lock partition's west pins lay 12 nm off them, and the
+# detailed router found no access point for u_lock/clk (DRT-0073).
+set margin 0.576
 set height [expr {2 * $access_height + $band + 2 * $margin}]
 set band_bottom [expr {$margin + $access_height}]
 set band_top [expr {$band_bottom + $band}]
