@@ -226,7 +226,46 @@ sized for real wires:
    route: 1188 nets to route again
 
 The 10 ps hold margin added 421 hold buffers (437 endpoints were under it),
-so 1,188 nets are routed again instead of 429. The detailed route of R6 had
-not finished when this record was written. Its extracted timing, the final
-and view stages and the full sign-off run are still open, and the rows in
-``signoff/pending`` still show the sign-off of R5.
+so 1,188 nets are routed again instead of 429. The detailed route of R6 was
+stopped with the session, in its third iteration.
+
+Third run (R7, commit 9e0e992's ECO on the flow of 65af454)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The same ECO ran again from the routed database of R5 (``make eco-gmu_lock
+-o build/gmu_lock/route.odb``, 4 threads). It repaired to the same estimate,
+and its detailed route of the 1,188 nets ended clean after 28.7 minutes
+(710, 515, 24, 14, 2 and 0 violations). Extracted, setup was lost again::
+
+   timing: eco_repaired SS setup 16.1 ps (total 0.0), hold 25.4 ps (total 0.0)
+   route: 0 violations left after the ECO
+   timing: final_func SS setup -302.5 ps (total -31793.2), hold 25.3 ps (total 0.0)
+   timing: final_func FF setup 201.7 ps (total 0.0), hold 8.1 ps (total 0.0)
+
+The worst path runs from ``g_lane[1].u_lane.address[15]`` into bank 4's
+queue through two of the ECO's wire buffers. ``wire3402`` (BUFx12f) drives
+seven loads on net ``net3391``, and that net and the next cell take 259.8 ps.
+In the extracted SPEF the net has 60.2 fF and 10.3 kOhm of wire: its route
+detours through the lane-to-bank channel, which the routed database had
+already filled, and which no estimate from placement can see. The repairs
+that the ECO makes on these nets cannot be judged before they are routed,
+and each try costs half an hour.
+
+Without the ECO (R8, commit f28a801)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lock partition's ECO settings now set ``eco_repair`` to 0, as the
+access unit's do, and the routed database of R5 goes to fill, extraction,
+stream and views as it is::
+
+   timing: final_func SS setup -75.2 ps (total -1297.9), hold 15.9 ps (total 0.0)
+   timing: final_func FF setup 226.7 ps (total 0.0), hold 0.6 ps (total 0.0)
+   views: SS insertion at 3845 flops mean 297.5 ps, min 247.5, max 328.0
+   views: FF insertion at 3845 flops mean 186.4 ps, min 155.0, max 218.6
+
+The flow's own timing reads SS setup at -75.2 ps; sign-off's run on this
+layout is recorded in ``runs/runs.rst``. The three misses of R5 (setup,
+slew and clock-pin slew on banks 0 and 1) stand, since no repair was made.
+The next attempt at them has to act before detailed routing, where the
+global routes still show the channel's load: lane-to-bank nets buffered
+and the banks' clock pins split in the clock tree stage.

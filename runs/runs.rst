@@ -263,6 +263,86 @@ placed standard-cell area without macros.
      - 416,827
      - not run
      - 4,059
+   * - K4
+     - ``gmu_tile``
+     - clock tree with each gate's branch balanced, hold repair stopped once counted (estimated access views)
+     - b401736, balance only
+     - not read
+     - not read
+     - 5,053 hold buffers
+     - not run
+     - not run
+     - not read
+   * - K5
+     - ``gmu_tile``
+     - global route, chains in clock tree order (estimated access views)
+     - b401736
+     - -0.289
+     - -37.3
+     - -0.013 (FF)
+     - 200,931
+     - not run
+     - 21,860 cells
+   * - K6
+     - ``gmu_tile``
+     - global route, access views with the core links' hold margin (estimated)
+     - b401736
+     - -0.344
+     - -55.2
+     - -0.012 (FF)
+     - 48,494
+     - not run
+     - 20,258 cells
+   * - A2
+     - ``gmu_access``
+     - detailed route, stopped in iteration 5 at 82 violations
+     - 732ebc4
+     - +0.002 (global route)
+     - 0
+     - -0.004 (FF, global route)
+     - 6 after repair
+     - 82, not finished
+     - 26,450 cells
+   * - A3
+     - ``gmu_access``
+     - global route with the core links' hold margin: 59 edges overflowed after 50 rounds at a quarter held back
+     - b237d6d
+     - +0.009 (tree)
+     - 0
+     - +0.005 (FF, tree)
+     - 59
+     - not run
+     - 26,892 cells
+   * - A4
+     - ``gmu_access``
+     - global route, a fifth held back: 35 edges after the first pass, 17 after repair, over the 8 allowed
+     - b237d6d and the route settings of A4
+     - +0.001 (first pass)
+     - 0
+     - -0.005 (FF, first pass)
+     - 17 after repair
+     - not run
+     - 26,956 cells
+   * - R7
+     - ``gmu_lock``
+     - the ECO of 9e0e992 from R5's routed database: buffers, hold and the banks' clock split, rerouted clean, then final
+     - 65af454
+     - -0.303 (extracted)
+     - -31.8
+     - +0.008 (FF)
+     - not read
+     - 0
+     - not read
+   * - R8
+     - ``gmu_lock``
+     - R5's routed database without an ECO, to fill, extraction, stream and views
+     - f28a801
+     - -0.075
+     - -1.30
+     - +0.001 (FF)
+     - not read
+     - 0
+     - 3,592
 
 Sign-off runs of the sources:
 
@@ -380,3 +460,12 @@ Sign-off runs of the sources:
        coverage and mutants at every level, the access unit through global
        placement with its floorplan and layout checks, the flow checks' bad
        inputs, the flat timing script's bad input and the early runs
+   * - L2
+     - ``gmu_lock``
+     - f28a801 on the layout of R8
+     - full ``signoff run``, 22 min at 4 jobs with two flow runs on the
+       machine: 24 checks pass, among them drc, lvs, routing, grid, ir,
+       power, equiv, crossings, gatesim, bench, coverage and mutants. Open
+       under ``signoff/pending``: slack (-0.075 ns at SS, 74 endpoints,
+       -1.298 ns in all), electrical (128 slew pins at SS, worst 0.490 ns),
+       clocks (154.8 ps of clock-pin slew at TT on 9 pins) and record

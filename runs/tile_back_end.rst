@@ -275,3 +275,105 @@ tile were not reached in this pass. The next step is to cut the hold buffer
 count at its source, the skew between the tree's gated branches, before the
 tile is routed again. Every figure here rests on the access unit's
 estimated views from its clock tree database.
+
+Second pass: the hold repair's causes
+=====================================
+
+Runs K4 to K6 took the tile from synthesis to global routing again, with the
+flow of the commits named below, in a scratch build that held the lock
+partition's routed views and the access unit's views estimated from its
+clock tree database (``flow/gmu_tile/estimated_views.tcl``, one corner a
+session). Each fix came from reading the paths that hold repair was
+buffering.
+
+Branch balance (K4)
+-------------------
+
+The tree stage now balances each clock gate's branch to the ungated flops
+(``balance_gate_clocks`` in ``flow/gmu_tile/clock.tcl``): buffers ahead of
+the gate's clock pin, in rounds sized by what a buffer gave in the round
+before::
+
+   clock: 485 ungated flops at 505.1 ps, 98 clock gates
+   clock: round 1, gate branches -29.2 to 26.2 ps from the ungated flops, 3 gates take 3 buffers
+   clock: 30 buffers ahead of the clock gates, branches now -9.7 to 26.2 ps from the ungated flops
+
+Hold repair still met 5,182 endpoints and added 5,053 buffers. Two things
+were wrong. First, the legalization at the end of the stage moved the
+tree's buffers after the balance, and the branches read -45 to +32 ps on
+the stage's own database. The balance now runs after a legalization.
+Second, the spread between branch means was never the cause. The worst
+hold path, shift data from ``u_network.u_request_buffer.g_ring.slots[2][93]``
+into ``op[37]``, runs between two branches that part at the root's second
+level::
+
+   417.4 ^ u_network.u_request_buffer.g_ring.slots[2][93]$_DFF_P_/CLK   (early, SS)
+   563.1 ^ op[37]$_DFF_P_/CLK                                          (late, SS)
+   -8.5    clock reconvergence pessimism
+   -94.4   slack (VIOLATED)
+
+About 450 ps of clock path is not shared, and the specification's 5% early
+and late derates alone make 45 ps of that, more than a flop's own
+clock-to-output. The chains, stitched by location, changed leaf clock net at
+4,657 of their 5,230 hops.
+
+Chains in clock tree order (K5)
+-------------------------------
+
+After the tree is built, each chain keeps its flops, ports and length (so
+its inversions are unchanged) and visits them in the order of a walk down
+the tree: the flops of one leaf net together, then the leaves of one buffer,
+and so on up, each time taking the nearest branch next
+(``restitch_chains_in_tree_order``). The chain report is rewritten to
+match, and the scan shift check reads it::
+
+   scan: chains restitched in clock tree order, hops between leaf clock nets 4657 before, 966 after
+
+Hold repair fell from 5,182 endpoints and 5,053 buffers to 2,157 and 2,077,
+and setup after the repair from -376.8 to -84.3 ps. Global routing still
+overflowed by 200,931, with M6 at 92% over the access units. Of the hold
+buffers' loads, 1,601 were the access units' ``core_req_data`` pins.
+
+The core links' hold (K6)
+-------------------------
+
+The tile's core links run from its edge straight down into each access
+unit's pin, and the tile has no rows there. With the estimated views, 1,601
+of the 3,904 ``core_req_data`` pins of the four copies had less than the
+tile's 6 ps of hold margin (561 negative, worst -8.9 ps at
+``u_access1/core_req_data[137]``): at the tile, the unit's ``clk`` pin sits
+behind about 290 ps of the tile's tree, whose derates the unit alone never
+sees. Each buffer the tile put on such a link stood in a channel, and the
+straight link became a detour across the unit on M6. The access unit now
+repairs its core inputs with 25 ps of hold beyond the budget, in its flow
+only (``flow/gmu_access/eco.tcl``); its views and sign-off read the budget
+as the constraints give it.
+
+With views estimated from that unit's clock tree database, the tile's hold
+repair met 556 endpoints and added 476 buffers, none on a core link. Global
+routing's overflow fell to 48,494 and its wire length from 835,937 to
+600,364 um. What is left lies around the band east of the central channel,
+where the request and response switches sit, on M6 (33,219) and on M2 and
+M4 (5,412 and 5,431). Setup on the global routes is -343.8 ps at SS, led by
+``network_request_valid`` into the remote entries' response offset, the
+handshake fan-out that the placement met with 35 ps to spare.
+
+===== =================== ====================== ========= ========== ========== ======== ======== ==========
+run   flow                stage                  WNS (ps)  TNS (ns)   hold (ps)  hold     cells    overflow
+                                                                                 buffers
+===== =================== ====================== ========= ========== ========== ======== ======== ==========
+K4    b401736, balance    tree repair, stopped   not read  not read   not read   5,053    not read not run
+      only                after hold repair
+K5    b401736             tree repair (cts)      -84.3     -0.89      -1.5 (FF)  2,077    21,860   not run
+K5    b401736             global route           -288.5    -37.26     -12.5 (FF) 2,077    21,860   200,931
+K6    b401736, access     tree repair (cts)      -84.3     -0.89      -1.5 (FF)  476      20,258   not run
+      views with margin
+K6    b401736, access     global route           -343.8    -55.23     -11.9 (FF) 476      20,258   48,494
+      views with margin
+===== =================== ====================== ========= ========== ========== ======== ======== ==========
+
+Setup and hold are at SS unless marked, in merged mode, with placement
+wires up to the tree's repair and global routes after it. K4 was stopped
+once its hold repair had shown its count; the chain order replaced it. Logs
+of these runs were kept outside the repository; their lines are quoted
+here.
