@@ -19,3 +19,6 @@ set route_congestion_iterations 10
 set route_allow_congestion 1
 set route_end_iteration 20
 set route_violations_allowed 100000
+
+# Routing stages run at eight threads, pinned, so that they repeat exactly
+set_thread_count 8
