@@ -15,12 +15,12 @@ set eco_repair 0
 # the detailed router's last violations, on to fill and stream. With 5,135
 # hold buffers in the channels, the router made about one extra iteration
 # a minute, and this pass is judged by its layout and its list of misses.
-# On the global routes of K7 the detailed router's first iteration took
-# about 25 minutes at four threads and stood at 15,263 violations at 40%,
-# so this pass stops after its first three iterations.
+# On the global routes of K7 the detailed router's first iteration stood at
+# 15,263 violations at 40% and 46,135 at 80% after 45 minutes at four
+# threads, so this pass stops after two iterations.
 set route_congestion_iterations 10
 set route_allow_congestion 1
-set route_end_iteration 3
+set route_end_iteration 2
 set route_violations_allowed 100000
 
 # Routing stages run at eight threads, pinned, so that they repeat exactly
