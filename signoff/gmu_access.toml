@@ -62,3 +62,29 @@ reason = "scan flops are swapped in and chains stitched after synthesis, and the
 top = "gmu_access_tb"
 files = ["tests/access/gmu_access_tb.sv"]
 plusargs = ["+test=scrambler", "+test=locks", "+test=table", "+test=picker", "+test=retry", "+test=traffic"]
+
+# The top bit of each link's 4-bit response status: the interface's status
+# codes run from 0 to 5 (Punakha-GMU interface, "Core links"), so it is 0 in
+# every response
+[[allow]]
+what = "constant_output"
+names = ["core_rsp_data[71]", "core_rsp_data[143]", "core_rsp_data[215]", "core_rsp_data[287]", "core_rsp_data[359]", "core_rsp_data[431]", "core_rsp_data[503]", "core_rsp_data[575]"]
+reason = "status codes 0 to 5 leave bit 3 of every response status at 0"
+
+# The spare field of each link's request word (bits 117:112), which the
+# interface ignores, and the unit number, which no request or response of
+# the unit carries, since the top routes by port
+[[allow]]
+what = "unread_input"
+names = [
+  "cfg_unit_id[0]", "cfg_unit_id[1]", "core_req_data[112]", "core_req_data[113]", "core_req_data[114]", "core_req_data[115]",
+  "core_req_data[116]", "core_req_data[117]", "core_req_data[240]", "core_req_data[241]", "core_req_data[242]", "core_req_data[243]",
+  "core_req_data[244]", "core_req_data[245]", "core_req_data[368]", "core_req_data[369]", "core_req_data[370]", "core_req_data[371]",
+  "core_req_data[372]", "core_req_data[373]", "core_req_data[496]", "core_req_data[497]", "core_req_data[498]", "core_req_data[499]",
+  "core_req_data[500]", "core_req_data[501]", "core_req_data[624]", "core_req_data[625]", "core_req_data[626]", "core_req_data[627]",
+  "core_req_data[628]", "core_req_data[629]", "core_req_data[752]", "core_req_data[753]", "core_req_data[754]", "core_req_data[755]",
+  "core_req_data[756]", "core_req_data[757]", "core_req_data[880]", "core_req_data[881]", "core_req_data[882]", "core_req_data[883]",
+  "core_req_data[884]", "core_req_data[885]", "core_req_data[1008]", "core_req_data[1009]", "core_req_data[1010]", "core_req_data[1011]",
+  "core_req_data[1012]", "core_req_data[1013]",
+]
+reason = "request bits 117:112 are the interface's ignored spare field, and cfg_unit_id names the copy for the top only"
