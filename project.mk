@@ -38,10 +38,11 @@ signoff-early: build/gmu_access/global_place.odb build/gmu_lock/synth.v build/gm
 ci: signoff-function ci-checks test-flat-timing signoff-early
 	@echo "ci: all checks passed"
 
-# Layout pictures, committed under doc/pictures
-picture: build/gmu_access/place.odb build/gmu_lock/final.odb
-	openroad -python -no_splash -exit scripts/layout_picture.py build/gmu_access/place.odb doc/pictures/gmu_access_place.png 400
+# Layout pictures of every level's final database, committed under doc/pictures
+picture: $(foreach l,$(LEVELS),build/$(l)/final.odb)
+	openroad -python -no_splash -exit scripts/layout_picture.py build/gmu_access/final.odb doc/pictures/gmu_access_final.png 400
 	openroad -python -no_splash -exit scripts/layout_picture.py build/gmu_lock/final.odb doc/pictures/gmu_lock_final.png 400
+	openroad -python -no_splash -exit scripts/layout_picture.py build/gmu_tile/final.odb doc/pictures/gmu_tile_final.png 900
 
 # Flat timing across the tile and its partitions, with each copy's
 # parasitics, in both modes at SS and FF, and the budget table in runs/

@@ -275,7 +275,45 @@ attempt 6 (commit 9fdad51). Its first pass took 16.5 minutes and left
    Short              720     20   1221     45    356     19    307      2     15
    eolKeepOut           0      0   3288      0    774      0    609      0     39
 
-The second pass, also about 17 minutes, left 3,355. The run was still
-going when this record was written, so the final database,
-the stream, the extraction, the views and the sign-off run do not exist yet,
-and hold at FF (-4.4 ps after global routing) is still open.
+The second pass, also about 17 minutes, left 3,355. That run was stopped
+with its session.
+
+The same flow at eight threads (run A2, commit 732ebc4) came down from
+13,019 violations to 82 in five passes, about six minutes each after the
+first, and was stopped there: the tile's views had shown a hold miss at the
+core links that the unit had to absorb first.
+
+With the core links' hold margin
+--------------------------------
+
+At the tile, 1,601 of the four copies' ``core_req_data`` pins fell under the
+tile's 6 ps hold margin, and the tile's buffers on them overflowed its
+global routes (``runs/tile_back_end.rst``, K5 and K6). The unit now repairs
+its core inputs with 25 ps of hold beyond the budget, in the flow only
+(``flow/gmu_access/eco.tcl``). The tree's repair then left 606 more cells
+(0.611 of the core against 0.602). Global routing at a quarter held back
+left 59 edges overflowed after 50 rounds and stopped on GRT-0116 (A3). At a
+fifth held back, with the first pass carrying its overflow into the repair
+round, 35 edges were overflowed after the first pass and 17 after repair,
+all in one 6 x 5 um spot in the north-east corner (A4, over the 8 then
+allowed). With 24 allowed (A5, commit 12a45ef)::
+
+   route: 17 overflowed edges after repair, 24 allowed
+   timing: groute SS setup -2.2 ps (total -6.2), hold 5.3 ps (total 0.0)
+   timing: groute FF setup 130.0 ps (total 0.0), hold -2.2 ps (total -3.3)
+
+Detailed routing at eight threads took 54 minutes and ended clean after 14
+passes (13,019, 3,495, 3,059, 674, 349, 241, 102, 94, 62, 59, 37, 37, 8
+and 0 violations). Extracted, without a timing ECO::
+
+   timing: final_func SS setup -29.6 ps (total -56.8), hold 9.3 ps (total 0.0)
+   timing: final_func FF setup 131.0 ps (total 0.0), hold -4.1 ps (total -9.2)
+   timing: final_shift FF setup 5659.3 ps (total 0.0), hold 5.1 ps (total 0.0)
+   views: SS insertion at 3303 flops mean 235.9 ps, min 211.3, max 275.3
+   views: FF insertion at 3303 flops mean 141.9 ps, min 126.2, max 160.6
+
+The worst setup path runs from ``u_retry.elapsed_q[0]`` into
+``request_entry[60]`` (-29.6 ps); the next is 8.3 ps short, inside the
+table. Hold at FF misses by 4.1 ps on store data between links 4 and 5.
+Both are open; the sign-off run of this layout is recorded in
+``runs/runs.rst``.

@@ -323,6 +323,16 @@ placed standard-cell area without macros.
      - 17 after repair
      - not run
      - 26,956 cells
+   * - A5
+     - ``gmu_access``
+     - routed, final, stream and views, with the core links' hold margin, without a timing ECO
+     - 12a45ef
+     - -0.030
+     - -0.057
+     - -0.004 (FF)
+     - 17 after repair
+     - 0
+     - 3,663 (26,956 cells)
    * - R7
      - ``gmu_lock``
      - the ECO of 9e0e992 from R5's routed database: buffers, hold and the banks' clock split, rerouted clean, then final
@@ -469,3 +479,16 @@ Sign-off runs of the sources:
        under ``signoff/pending``: slack (-0.075 ns at SS, 74 endpoints,
        -1.298 ns in all), electrical (128 slew pins at SS, worst 0.490 ns),
        clocks (154.8 ps of clock-pin slew at TT on 9 pins) and record
+   * - L3
+     - ``gmu_access``
+     - 12a45ef on the layout of A5
+     - full ``signoff run``, 33 min at 4 jobs: 22 checks pass, among them
+       drc, lvs, routing, grid, equiv, crossings, gatesim, bench, coverage
+       and mutants. Failed: slack (-0.030 ns setup at SS on 7 endpoints,
+       -0.004 ns hold at FF on 4), electrical (42 slew pins at SS, worst
+       0.451 ns), clocks (74.7 ps of clock-pin slew at TT on 14 pins), ir
+       (0.508% on VDD against 0.5%), structure and record. Structure named
+       the status bit 3 of every response and the request's spare field;
+       both are listed under ``[[allow]]`` since (commit 11ceff9), and
+       ``--only structure`` then passed. The other misses are in
+       ``signoff/pending``
