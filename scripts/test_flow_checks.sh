@@ -48,6 +48,10 @@ $openroad tests/cases/flow_check_pin_side.tcl > build/tests/flow_check_pin_side.
 expect_failure flow_check_pin_side "FAIL pin_sides" \
   env LEVEL=gmu_access DB=build/tests/flow_check_pin_side/place.odb $openroad scripts/check_layout.tcl
 
+$openroad tests/cases/flow_check_utilization.tcl > build/tests/flow_check_utilization.prepare.log 2>&1
+expect_failure flow_check_utilization "FAIL utilization" \
+  env LEVEL=gmu_access DB=build/tests/flow_check_utilization/floorplan.odb $openroad scripts/check_layout.tcl
+
 expect_failure flow_ir_west_pins "FAIL ir_drop" \
   env LEVEL=gmu_lock OUT=build/tests/flow_ir_west_pins HOOK=tests/cases/flow_ir_west_pins.tcl $openroad scripts/check_ir.tcl
 
