@@ -323,6 +323,26 @@ placed standard-cell area without macros.
      - 17 after repair
      - not run
      - 26,956 cells
+   * - K7
+     - ``gmu_tile``
+     - partitions a whole number of M4 pitches inside the edges; global route, and detailed route stopped after its first pass (estimated access views)
+     - 3427bc1
+     - -0.301 (global route)
+     - -62.9
+     - -0.015 (FF, global route)
+     - 42,897
+     - 64,740 after one pass
+     - not read
+   * - K8
+     - ``gmu_tile``
+     - on the routed views of A5 and R8: detailed route stopped after three passes, fill, extraction and stream with the four access units and the lock partition
+     - 8ce0781
+     - -0.415
+     - -82.7
+     - -0.012 (SS and FF)
+     - 44,544
+     - 52,715
+     - 20,205 cells
    * - A5
      - ``gmu_access``
      - routed, final, stream and views, with the core links' hold margin, without a timing ECO
@@ -479,6 +499,15 @@ Sign-off runs of the sources:
        under ``signoff/pending``: slack (-0.075 ns at SS, 74 endpoints,
        -1.298 ns in all), electrical (128 slew pins at SS, worst 0.490 ns),
        clocks (154.8 ps of clock-pin slew at TT on 9 pins) and record
+   * - X1
+     - every level
+     - 8ce0781 on the layouts of A5, R8 and K8
+     - flat timing in sta with each copy's SPEF (``scripts/flat_timing.tcl``,
+       four runs): func at SS setup -0.415 ns (TNS -77.9 ns), hold
+       -0.008 ns; func at FF setup -0.029 ns, hold -0.018 ns (TNS
+       -0.986 ns); shift at SS hold +0.023 ns; shift at FF hold -0.003 ns.
+       8,788 partition pins timed. Budget table of the first set in
+       ``runs/flat_budgets_set1.rst``
    * - L3
      - ``gmu_access``
      - 12a45ef on the layout of A5

@@ -377,3 +377,52 @@ wires up to the tree's repair and global routes after it. K4 was stopped
 once its hold repair had shown its count; the chain order replaced it. Logs
 of these runs were kept outside the repository; their lines are quoted
 here.
+
+First routed tile (K7, K8)
+==========================
+
+K7 ran in the scratch build on K6's views with the tile's partitions stood
+a whole number of M4 pitches inside its edges. Its first detailed route
+had stopped at once in K6's floorplan::
+
+   [ERROR DRT-0073] No access point for u_lock/clk (gmu_lock).
+
+The tile's M4 tracks lie at 12 + 48k nm, and with the lock partition at
+y = 0.54 um every one of its west pins (its own tracks at 12 + 48k nm inside
+it) lay 12 nm off them. At a margin of 0.576 um the router found access for
+every pin. K7's global route left 42,897 overflow, and its detailed router
+stood at 64,740 violations after its first pass (about 50 minutes at four
+threads), where the run was stopped.
+
+K8 is the tile in make's own build (``make final-gmu_tile``, flow of commit
+8ce0781), on the routed views of the access unit (A5) and the lock
+partition (R8), to fill, extraction and stream:
+
+===================== ========= ========== ============ ======== =========================
+stage                 WNS (ps)  TNS (ns)   hold (ps)    cells    other
+===================== ========= ========== ============ ======== =========================
+place                 -42.4     -0.43      not run      18,256   utilization 0.705
+tree repair (cts)     -118.4    -2.70      -1.4 (FF)    20,205   449 hold buffers on 570
+                                                                 endpoints
+global route          -240.1    -56.15     -17.5 (FF)   20,205   overflow 44,544,
+                                                                 592,216 um
+detailed route        not read  not read   not read     20,205   52,715 violations after
+                                                                 three passes (76 min)
+final, extracted      -415.4    -82.74     -11.6 (SS,   20,205   FF setup -17.2 ps
+                                           FF)
+===================== ========= ========== ============ ======== =========================
+
+The tree stage restitched the chains (4,676 hops between leaf clock nets
+before, 976 after), balanced the gated branches with 32 buffers (-45.7 to
++31.0 ps before, -9.6 to +31.0 after) and the partitions to the tile's mean
+of 505.0 ps. Extracted, the tile's flops sit at 566.0 ps on average at SS
+(527.5 to 620.5), later than the estimate of the tree stage because the
+routed clock wires detour through the same full channels.
+
+The detailed router's 52,715 violations are shorts (18,482), end-of-line
+keep-outs (20,291), spacing and cut spacing, on every layer from M1 to M7,
+and they lie where global routing overflowed. Routing this floorplan to
+the end needs less demand around the band first. The layout is streamed
+with the four access units from one layout (north pair R0, south pair MX),
+the lock partition and an empty notch, and the sign-off run of this
+layout is recorded in ``runs/runs.rst``.
