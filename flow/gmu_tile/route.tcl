@@ -17,7 +17,8 @@ set eco_repair 0
 # a minute, and this pass is judged by its layout and its list of misses.
 # On the global routes of K7 the detailed router's first iteration stood at
 # 15,263 violations at 40% and 46,135 at 80% after 45 minutes at four
-# threads, so this pass stops after two iterations.
+# threads, so this pass stops the router at its iteration 2, after three
+# passes (52,715 violations in K8).
 set route_congestion_iterations 10
 set route_allow_congestion 1
 set route_end_iteration 2
