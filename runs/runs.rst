@@ -499,6 +499,19 @@ Sign-off runs of the sources:
        under ``signoff/pending``: slack (-0.075 ns at SS, 74 endpoints,
        -1.298 ns in all), electrical (128 slew pins at SS, worst 0.490 ns),
        clocks (154.8 ps of clock-pin slew at TT on 9 pins) and record
+   * - L4
+     - ``gmu_tile``
+     - 8ce0781 on the layout of K8
+     - full ``signoff run`` at 6 jobs, stopped after 60 min with the
+       session, before drc, clocks, sdc, constrained, exceptions, rtl,
+       mutants and record had reported. Passed: lock, design, size, bench
+       and coverage. Grid, equiv, placement, parasitics, corners, macros,
+       power, gatesim and antenna passed every item of their own and
+       failed only on their stale pending rows, since removed. Open:
+       structure, crossings,
+       electrical (1,564 slew pins at SS), slack (-0.415 ns setup at SS,
+       -0.011 ns hold at FF), routing (3 of 46 items), lvs (300 shorts)
+       and ir (4.28% on VDD)
    * - X1
      - every level
      - 8ce0781 on the layouts of A5, R8 and K8
@@ -508,6 +521,23 @@ Sign-off runs of the sources:
        -0.986 ns); shift at SS hold +0.023 ns; shift at FF hold -0.003 ns.
        8,788 partition pins timed. Budget table of the first set in
        ``runs/flat_budgets_set1.rst``
+   * - F7
+     - every level
+     - 22b334f
+     - ``make ci`` on a clean checkout passes in 33.5 min at 6 jobs, with
+       the tile's detailed route running beside it
+   * - C2
+     - every level
+     - 8ce0781 on the layouts of A5, R8 and K8
+     - project checks, each script run as ``make project-checks`` runs it:
+       four-state reset of the tile's final netlist pass (17 control
+       outputs known); scan shift pass on all three final netlists (8
+       chains of ``gmu_access``, 8 of ``gmu_lock``, and 48 at the tile with
+       its partitions inside, 22,288 flops); static drop 0.450%, 0.261%
+       and 2.286% per level on the floorplan-stage grids, 2.352% flat at
+       ``u_lock``; utilization 53.30% and 52.32% at the floorplan; widest
+       channel 11.664 um, notch empty; SLVT 3.02%, 8.82% and 9.60% of the
+       final cells; clock arrival reported at every level
    * - L3
      - ``gmu_access``
      - 12a45ef on the layout of A5

@@ -9,81 +9,111 @@ unit partition `gmu_access`, one lock partition `gmu_lock` and the tile top
 `gmu_tile`, with 14 SRAMs (two register files per access unit and six lock
 banks).
 
-![gmu_lock routed](doc/pictures/gmu_lock_final.png)
+![gmu_tile routed](doc/pictures/gmu_tile_final.png)
 
-The lock partition after routing, fill and its timing ECO (run R5 in
-`runs/runs.rst`, drawn by `make picture` with `scripts/layout_picture.py`):
-the six lock banks along the inner (south) edge, the lanes and the result
-merge above them, and shading by cell density. The placed access unit is
-drawn in `doc/pictures/gmu_access_place.png`.
+The tile after its first detailed routing (run K8 in `runs/runs.rst`, drawn
+by `make picture` with `scripts/layout_picture.py`): the four access units
+on the west, the north pair in R0 and the south pair mirrored, the lock
+partition in the south-east, the empty notch in the north-east, and the
+tile's own cells in the channels and the band between them. The routed
+partitions are drawn in `doc/pictures/gmu_access_final.png` and
+`doc/pictures/gmu_lock_final.png`.
 
 ## Status
 
 The design is not signed off. RTL freeze is declared at commit fcda461:
 later RTL changes need a reason from a report, a review or a failing test
 (`runs/rtl_freeze.rst`).
-The lock partition is routed to GDS with its hand-off views. The access
-unit is routed globally at the specification's 54%, and the tile is placed
-and has its clock tree, but its global route overflows. The items still open are listed below and in
-`signoff/pending`. Run names refer to `runs/runs.rst`.
+
+Every level now has a GDS. Both partitions have a full `signoff run`
+(runs L2 and L3); the tile's (L4) was stopped before its DRC, clock, SDC,
+constraint, exception, RTL and mutant checks had reported. Both partitions
+are routed clean and extracted; each misses setup at SS by tens of
+picoseconds and has slew misses. The tile is streamed with
+its four access units from one layout and the lock partition, but this
+first pass stopped its detailed router after three passes with
+52,715 violations left, so its DRC, LVS and timing are far from closed.
+The items still open are listed below and in `signoff/pending`. Run names
+refer to `runs/runs.rst`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| setup slack at SS, `gmu_access` | met | +0.002 ns at global route (estimated wires), not routed yet | A1 |
-| setup slack at SS, `gmu_lock` | met | -0.087 ns (TNS -1.185 ns), routed and extracted, open | R5 |
-| setup slack at SS, `gmu_tile` | met | -0.035 ns placed; -0.377 ns after its tree and hold repair, on estimated access views, open | K1, K2 |
-| hold at FF, `gmu_lock` | met | +0.003 ns, routed and extracted | R5 |
-| DRC and LVS, `gmu_lock` | no class beyond a stock block's | sign-off drc and lvs pass | L1 |
-| static IR drop | 3% per rail flat, 2.5% top, 0.5% partition | 2.22% flat (VDD at `u_lock`), 0.42% / 0.26% / 2.11% per level, floorplan-stage grids | C1 |
-| `access_rate` | at least 1.0 request per cycle | 1.000 | F4 |
-| `lock_rate` | at least 2.0 ops per cycle | 1.986, open | F4 |
-| `ready_latency` | at most 7 cycles | 6 | F4 |
-| `grant_latency` | at most 11 cycles | 10 | F4 |
-| utilization, `gmu_access` | 54% | 53.5% floorplan, 55.2% placed | A1 |
-| utilization, `gmu_lock` | 52% | 52.3% floorplan, 56.0% final | C1, R5 |
-| top channels | at most 12 um | 11.66 um widest | C1 |
-| SLVT share | at most 32% of cells at each level | 9.2% / 8.8% final / 8.2% | C1 |
+| setup slack at SS, `gmu_access` | met | -0.030 ns on 7 endpoints (TNS -0.057 ns), routed and extracted, open | L3 |
+| setup slack at SS, `gmu_lock` | met | -0.075 ns on 74 endpoints (TNS -1.298 ns), routed and extracted, open | L2 |
+| setup slack at SS, `gmu_tile` | met | -0.415 ns on 574 endpoints (TNS -78.9 ns), routed with 52,715 violations and extracted, open | L4 |
+| hold at FF | met | `gmu_access` -0.004 ns (4 endpoints), `gmu_lock` +0.001 ns, `gmu_tile` -0.011 ns (75 core link pins) | L3, L2, L4 |
+| DRC and LVS | no class beyond a stock block's | pass on both partitions; the tile's LVS finds 300 shorts, and its DRC run had not finished | L3, L2, L4 |
+| static IR drop | 3% per rail flat, 2.5% top, 0.5% partition | 0.508% in `gmu_access` (open), passes in `gmu_lock`; 4.28% at the tile, open; flat 2.35% (own check, floorplan-stage grids) | L3, L2, L4 |
+| `access_rate` | at least 1.0 request per cycle | 1.000 | F4, L3 |
+| `lock_rate` | at least 2.0 ops per cycle | 1.986, open | F4, L3 |
+| `ready_latency` | at most 7 cycles | 6 | F4, L3 |
+| `grant_latency` | at most 11 cycles | 10 | F4, L3 |
+| utilization, `gmu_access` | 54% | 53.3% floorplan, 61.2% routed | C2 |
+| utilization, `gmu_lock` | 52% | 52.3% floorplan, 56.0% final | C2 |
+| top channels | at most 12 um | 11.66 um widest, notch empty | C2 |
+| SLVT share | at most 32% of cells at each level | 3.0% / 8.8% / 9.6% final | C2 |
 | coverage | 90% of lines and of branches | 100% / 100%, 100% / 100%, 100% / 99.7% | F5 |
 | mutants | 26 of 30, and 14 of 20 in control logic | 30/30 and 19/20, 30/30 and 20/20, 29/30 and 20/20 | F5 |
 | cells, first synthesis | planned 20,000 / 21,000 / 12,000 | 22,550 / 21,786 / 15,919 | S1, `doc/plan.rst` |
-| flat timing, second budget set, tile GDS, LVS at the tile | the specification's | not run yet | |
+| flat timing, budget set 1 | the budgets hold in all four contexts | func at SS -0.415 ns setup; at FF -0.018 ns hold; core link ports use up to 57 ps more than their 470 ps outside, `req_` outputs of `u_access0` up to 255 ps more than 706 ps (`runs/flat_budgets_set1.rst`) | X1 |
+| second budget set | one rebudget from flat timing | not made yet | |
+| scan shift on the final netlists | every chain carries its pattern | 8, 8 and 48 chains (the tile with its partitions inside) pass | C2 |
+| four-state reset | no control output unknown after reset | 17 outputs known | C2 |
 
-Run F6 is `make ci` on a clean checkout of commit 4238103, which has the same
-sources and flow checks as this one. Runs F4 and F5 were made on clean
-checkouts of commits 8787a88 and c4ecf78,
-which have the same RTL as this one except the assertion start of fcda461
-(run G1). Run T4 used the tile RTL and flow of commit dee3080, runs R5 and L1 the
-flow of commit 31f3543 (L1 with the sources of 3211dcd), runs K1 to K3 the
-flows of their commits, run A1 the flow of commit 9fdad51, and run C1 the
-project checks of commit 18ac4e8 on the placed databases of 8406c8a and the
-routed lock partition. The bench figures come from the tile testbench on the
-RTL. Timing figures carry scan flops, clock gates, 5% OCV and the
-specification's uncertainty; through the SRAMs they rest on the typical-only
-SRAM views (10% derate), so they are estimates.
+Figures come from these runs and commits: A5 (flow of 12a45ef) and L3
+(sign-off of 12a45ef's layout with the sources of 12a45ef); R8 (the routed
+lock database of R5, flow of f28a801) and L2; K8 (flow of 8ce0781, on A5's
+and R8's views) and L4 (commit 8ce0781); X1 flat timing and C2 project
+checks on those layouts (scripts of 8ce0781). Run F6 is `make ci` on a clean
+checkout of commit 4238103, and run F7 on 22b334f. Runs F4 and F5 were made
+on clean checkouts of commits 8787a88 and c4ecf78, which have the same RTL
+as this one except the assertion start of fcda461 (run G1). The bench
+figures come from the tile testbench on the RTL. Timing figures carry scan
+flops, clock gates, 5% OCV and the specification's uncertainty; through the
+SRAMs they rest on the typical-only SRAM views (10% derate), so they are
+estimates.
 
 ## Open items
 
-- `gmu_lock` misses setup at SS by 87 ps on 32 endpoints after routing, and
-  120 pins break the 0.32 ns slew limit on the same lane-to-bank nets, which
+- The tile (run K8, `runs/tile_back_end.rst`). Its global routes still
+  overflow by 44,544 around the band east of the central channel, where the
+  request and response switches sit, and its detailed router was stopped
+  after three passes with 52,715 violations. Setup on the global
+  routes was -0.240 ns at SS, led by the network port's request valid into
+  the remote entries' response offset, a handshake fan-out that placement
+  meets with 42 ps to spare. The next pass has to give the switches room
+  (the band is 10.8 um tall under the 12 um channel limit) or move logic
+  east over the lock partition, before routing to the end.
+- The tile's hold repair fell from 5,135 to 449 buffers in this session:
+  the scan chains are now ordered by the clock tree after it is built
+  (hops between leaf clock nets from 4,657 to 966), each clock gate's
+  branch is balanced to the ungated flops, and the access unit absorbs the
+  tile's clock variation on its core link inputs with 25 ps of hold margin
+  in its flow.
+- `gmu_access` (runs A5 and L3) misses setup at SS by 30 ps on 7 endpoints
+  and hold at FF by 4 ps on 4 scan hops, has 42 slew pins at SS and 14
+  clock pins over 60 ps of slew at TT, and its VDD drop is 0.508% against
+  0.5%. Its layout went to its views without a timing ECO.
+- `gmu_lock` (runs R8 and L2) misses setup at SS by 75 ps on 74 endpoints,
+  and 128 pins break the 0.32 ns slew limit, on the lane-to-bank nets that
   one BUFx3 drives across the 162 um bank row. Nine clock pins of banks 0
-  and 1 reach 154.8 ps of slew at TT against 60 ps. The ECO stage now
-  buffers these nets on the extracted wires and gives each of the two banks
-  its own clock buffer. Its first run (R6a) timed the changed nets on wire
-  load models and read -0.398 ns once extracted; the flow now estimates them
-  by placement, and that rerun has not finished (`runs/lock_routing.rst`).
-- `gmu_access` is routed globally at 54% with no overflow on its first pass
-  and 6 edges after repair (`runs/access_utilization.rst`); its detailed
-  route, views and sign-off run are still to come.
-- The tile places at -0.035 ns (run K1), but its hold repair after the
-  clock tree added 5,135 buffers, mostly on scan shift paths between gated
-  branches of the tree that arrive up to 170 ps apart, and legalizing them
-  doubled the wire length. Setup then read -0.377 ns, and global routing
-  overflowed by 416,827 (M6 at 118%, run K3), so the tile has no routed
-  layout, GDS or sign-off run yet (`runs/tile_back_end.rst`). The skew
-  between the gated branches is the next fix, ahead of routing again.
-- Flat timing across both levels (`make flat-timing`), the per-instance
-  budget table and the second budget set need the routed tile and access
-  unit, and have not been run.
+  and 1 reach 154.8 ps of slew at TT against 60 ps. The routed ECO that
+  buffered these nets and split the banks' clock lost setup both times once
+  its nets were routed (R6a -0.398 ns, R7 -0.302 ns, `runs/lock_routing.rst`)
+  and is off; the next attempt acts before detailed routing.
+- The lock partition's stages up to detailed routing were built with the
+  flow of commit 9e0e992; the library changes since then (tree, repair and
+  routing options) set nothing that the lock partition uses, and it was not
+  rebuilt from them.
+- Flat timing of the first budget set (run X1) shows the core link ports
+  of every access unit using 20 to 60 ps more than their 470 ps outside,
+  since the tile's clock reaches the units later once extracted, and the
+  `req_` outputs of `u_access0` missing setup by up to 0.21 ns through the
+  tile's congested band.
+- The second budget set, closing each partition against it, and its flat
+  table are not done.
+- `make signoff` (every level rebuilt from a clean checkout) has not been
+  run since the routing and view stages were added.
 - `lock_rate` is 1.986 against a goal of 2.0. The lock partition returns at
   most one result per lane per cycle, so every cycle in which a lane has no
   result ready is lost, and with random bank conflicts the rate stays below
@@ -100,7 +130,9 @@ SRAM views (10% derate), so they are estimates.
   `runs/tile_remote_timing.rst`). No port figure of the interface depends on
   it, and the bench does not measure it.
 - The access unit reads no `cfg_unit_id` bit, because `req_` carries no unit
-  number. The structure check of sign-off lists it as an unread input.
+  number, nor the spare field of the request word; bit 3 of every response
+  status is always 0. Sign-off's structure check lists these under
+  `[[allow]]` with their reasons.
 - The local memory path takes one access every other cycle (one-deep queues
   in the AXI4 master).
 - The dropped-response counter's saturation branch is not covered: it needs
