@@ -501,7 +501,7 @@ Sign-off runs of the sources:
        clocks (154.8 ps of clock-pin slew at TT on 9 pins) and record
    * - L4
      - ``gmu_tile``
-     - 8ce0781 on the layout of K8
+     - 22b334f on the layout of K8
      - full ``signoff run`` at 6 jobs, stopped after 60 min with the
        session, before drc, clocks, sdc, constrained, exceptions, rtl,
        mutants and record had reported. Passed: lock, design, size, bench
@@ -514,7 +514,7 @@ Sign-off runs of the sources:
        and ir (4.28% on VDD)
    * - X1
      - every level
-     - 8ce0781 on the layouts of A5, R8 and K8
+     - 22b334f on the layouts of A5, R8 and K8
      - flat timing in sta with each copy's SPEF (``scripts/flat_timing.tcl``,
        four runs): func at SS setup -0.415 ns (TNS -77.9 ns), hold
        -0.008 ns; func at FF setup -0.029 ns, hold -0.018 ns (TNS
@@ -528,7 +528,7 @@ Sign-off runs of the sources:
        the tile's detailed route running beside it
    * - C2
      - every level
-     - 8ce0781 on the layouts of A5, R8 and K8
+     - 22b334f on the layouts of A5, R8 and K8
      - project checks, each script run as ``make project-checks`` runs it:
        four-state reset of the tile's final netlist pass (17 control
        outputs known); scan shift pass on all three final netlists (8
@@ -540,7 +540,7 @@ Sign-off runs of the sources:
        final cells; clock arrival reported at every level
    * - L3
      - ``gmu_access``
-     - 12a45ef on the layout of A5
+     - the layout of A5, sources of fcda461
      - full ``signoff run``, 33 min at 4 jobs: 22 checks pass, among them
        drc, lvs, routing, grid, equiv, crossings, gatesim, bench, coverage
        and mutants. Failed: slack (-0.030 ns setup at SS on 7 endpoints,

@@ -60,11 +60,12 @@ refer to `runs/runs.rst`.
 | scan shift on the final netlists | every chain carries its pattern | 8, 8 and 48 chains (the tile with its partitions inside) pass | C2 |
 | four-state reset | no control output unknown after reset | 17 outputs known | C2 |
 
-Figures come from these runs and commits: A5 (flow of 12a45ef) and L3
-(sign-off of 12a45ef's layout with the sources of 12a45ef); R8 (the routed
-lock database of R5, flow of f28a801) and L2; K8 (flow of 8ce0781, on A5's
-and R8's views) and L4 (commit 8ce0781); X1 flat timing and C2 project
-checks on those layouts (scripts of 8ce0781). Run F6 is `make ci` on a clean
+Figures come from these runs and commits: A5 (flow of 12a45ef) and its
+sign-off L3; R8 (the routed lock database of R5, flow of f28a801) and its
+sign-off L2; K8 (flow of 8ce0781, on A5's and R8's views) and its
+sign-off L4 at commit 22b334f; X1 flat timing and C2 project checks on
+those layouts with the scripts of 22b334f. The sources and the bench are
+unchanged since fcda461 in all of them. Run F6 is `make ci` on a clean
 checkout of commit 4238103, and run F7 on 22b334f. Runs F4 and F5 were made
 on clean checkouts of commits 8787a88 and c4ecf78, which have the same RTL
 as this one except the assertion start of fcda461 (run G1). The bench
