@@ -502,13 +502,14 @@ Sign-off runs of the sources:
    * - L4
      - ``gmu_tile``
      - 22b334f on the layout of K8
-     - full ``signoff run`` at 6 jobs, stopped after 60 min with the
-       session, before drc, clocks, sdc, constrained, exceptions, rtl,
-       mutants and record had reported. Passed: lock, design, size, bench
-       and coverage. Grid, equiv, placement, parasitics, corners, macros,
-       power, gatesim and antenna passed every item of their own and
-       failed only on their stale pending rows, since removed. Open:
-       structure, crossings,
+     - full ``signoff run`` at 6 jobs, stopped after 70 min with the
+       session, before drc, clocks, exceptions, mutants and record had
+       reported. Passed: lock, design, size, bench and coverage. Grid,
+       equiv, placement, parasitics, corners, macros, power, gatesim, sdc
+       and antenna passed every item of their own and failed only on
+       their stale pending rows, since removed. Open: rtl (1,147 registers
+       differ from the RTL), constrained (32 constant outputs, and a
+       clk to clk_reg path without a bound), structure, crossings,
        electrical (1,564 slew pins at SS), slack (-0.415 ns setup at SS,
        -0.011 ns hold at FF), routing (3 of 46 items), lvs (300 shorts)
        and ir (4.28% on VDD)
