@@ -503,8 +503,8 @@ Sign-off runs of the sources:
      - ``gmu_tile``
      - 22b334f on the layout of K8
      - full ``signoff run`` at 6 jobs, stopped after 70 min with the
-       session, before drc, clocks, exceptions, mutants and record had
-       reported. Passed: lock, design, size, bench and coverage. Grid,
+       session, before drc, clocks, exceptions and record had
+       reported. Passed: lock, design, size, bench, coverage and mutants. Grid,
        equiv, placement, parasitics, corners, macros, power, gatesim, sdc
        and antenna passed every item of their own and failed only on
        their stale pending rows, since removed. Open: rtl (1,147 registers

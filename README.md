@@ -26,8 +26,8 @@ later RTL changes need a reason from a report, a review or a failing test
 (`runs/rtl_freeze.rst`).
 
 Every level now has a GDS. Both partitions have a full `signoff run`
-(runs L2 and L3); the tile's (L4) was stopped before its DRC, clock, exception and
-mutant checks had reported, and its RTL comparison fails on 1,147
+(runs L2 and L3); the tile's (L4) was stopped before its DRC, clock and exception
+checks had reported, and its RTL comparison fails on 1,147
 registers whose cause has not been read yet. Both partitions
 are routed clean and extracted; each misses setup at SS by tens of
 picoseconds and has slew misses. The tile is streamed with
