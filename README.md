@@ -194,7 +194,7 @@ and the `signoff` command, which is the project's sign-off.
 | `make bench` | the tile testbench, every run, on the RTL |
 | `make model` | the Murphi protocol models (outside CI, a few minutes) |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final`, `views` | the flow stages of every level, each saved as `build/LEVEL/STAGE.odb`; `final` adds the netlist, SPEF per corner and GDS, and `views` each partition's LEF and Liberty per corner |
-| `make signoff` | every level rebuilt to GDS, `signoff run` at every level, the project checks and flat timing, with a summary (outside CI) |
+| `make signoff` | every level rebuilt to GDS from an empty build folder (the two partitions side by side), `signoff run` at every level, the project checks and flat timing against budget set 2, with a summary (outside CI); `SIGNOFF_RESUME=1` continues a stopped run of the same commit in its build folder, where every stage whose inputs' contents are unchanged keeps its output |
 | `make project-checks`, `make test-checks` | the project's own checks (four-state reset, scan shift, flat IR drop, utilization, channels, SLVT, clock arrival), and each one on its bad input |
 | `make flat-timing` | flat timing of the tile with every partition copy in both modes at SS and FF, and the budget table in `runs/` |
 | `make check-layout`, `make check-ir` | the floorplan and scan targets, and static drop on the floorplan-stage grids |
