@@ -48,7 +48,10 @@ picture: $(foreach l,$(LEVELS),build/$(l)/final.odb)
 # parasitics, in both modes at SS and FF, and the budget table in runs/
 FLAT_RUNS := func:SS func:FF shift:SS shift:FF
 FLAT_SET ?= 1
-flat_inputs := $(foreach l,$(LEVELS),build/$(l)/final.v $(foreach c,SS FF,build/$(l)/final.$(c).spef))
+# One goal a level: the final stage writes the netlist and every corner's
+# SPEF in one recipe, and make remade that stage once more for each further
+# goal of it whose key had been checked earlier in the same run
+flat_inputs := $(foreach l,$(LEVELS),build/$(l)/final.odb)
 
 flat-timing: $(flat_inputs)
 	@mkdir -p build/flat; for run in $(FLAT_RUNS); do \

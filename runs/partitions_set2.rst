@@ -250,3 +250,38 @@ FF among them, clocks, drc, lvs, routing, ir, rtl, gatesim, bench,
 coverage and mutants too, and electrical stays open on the 9 slew pins,
 listed in ``signoff/pending``. Its figures replace A8's in
 ``runs/signoff.csv``.
+
+The tile's pin order in the access unit (A10)
+---------------------------------------------
+
+Scratch run K13 of the tile (``runs/tile_back_end.rst``) put the access
+unit's ``cfg_`` pins first, at the west end of its band-facing edge, and
+took the tile's global-route overflow from 53,080 to 32,816; the scratch
+unit met setup after its tree stage. A10 put that order into the unit's
+own floorplan (commit f52099a, not kept) and ran A9's flow from the
+floorplan. The placed and tree-stage databases matched the scratch unit's
+(27,958 cells, 3,749.5 um2, utilization 0.625). Global routing then
+failed:
+
+================== ========= ========== ============ ======== ====================
+stage              WNS (ps)  TNS (ns)   hold (ps)    wire     overflow
+================== ========= ========== ============ ======== ====================
+A9, first global   +16.3     0          +1.7 (FF)    281,116  44 edges after the
+route                                                um       first repair round
+A10, first global  -47.6     -0.59      +0.1 (FF)    297,805  516 edges after the
+route                                                um       first round (80
+                                                              allowed); stopped
+================== ========= ========== ============ ======== ====================
+
+The tool's line: ``route: 516 overflowed edges after repair, 80 allowed``.
+Of the 516 edges in ``congestion_repaired.rpt``, 304 lie along the north
+edge between x = 70 and 90 um, and 113 between x = 0 and 20 um: the corners
+where links 7 and 0 meet their core links, which A9 already found the
+hardest to route (63 edges, 34 detailed-routing passes). The unit's
+wires grew by 6% (M3 demand 166,541 against 155,118). The likely cause,
+read from the design and not traced net by net: the key mask and the
+other ``cfg_`` values feed every link's scrambler, and taken from one end
+of the south edge instead of from both sides of its middle they cross the
+whole unit and pull the corner links' logic away from their core pins.
+The pin order that relieves the tile overloads the unit, so it is not
+kept, and A9 stays the unit's layout.

@@ -543,6 +543,36 @@ placed standard-cell area without macros.
      - 30,852
      - not run
      - 20,062 cells
+   * - A10
+     - ``gmu_access``
+     - A9's flow with K13's pin order (configuration first at the west end of the band-facing edge): stopped at global route, 516 edges overflowed after the first repair round (80 allowed), in the north-east and north-west corners along the core links
+     - f52099a (not kept)
+     - -0.048 (first global route)
+     - -0.59
+     - +0.0001 (FF)
+     - 516 after repair
+     - not run
+     - 3,750 (27,958 cells)
+   * - K16
+     - ``gmu_tile``
+     - the new synthesis on the routed views of A9 and R10, placed, tree, global route (ten extra iterations), detailed route stopped after three passes, fill, extraction and stream (``runs/tile_back_end.rst``)
+     - 637d2d8
+     - -0.546
+     - -102.2
+     - -0.065 (FF)
+     - 57,062
+     - 75,112
+     - 3,582 (20,291 cells before fill)
+   * - K17
+     - ``gmu_tile``
+     - K13 with M6 straps every 10.8 um and a reserve of 0.10 on M6 and M7, through global route; the tile's static drop rises to 3.386% on its floorplan
+     - c7b54b1, scratch variant
+     - -0.233
+     - -43.6
+     - -0.069 (FF)
+     - 18,301
+     - not run
+     - 19,993 cells
 
 Sign-off runs of the sources:
 
@@ -788,8 +818,10 @@ Sign-off runs of the sources:
        -0.003 ns; func at FF setup -0.022 ns, hold -0.013 ns (TNS
        -0.310 ns); shift at SS hold +0.025 ns; shift at FF hold
        -0.003 ns. Budget table of the second set in
-       ``runs/flat_budgets_set2.rst``. The tile is K8, built on the first
-       set's views, so its side of each port is as it was
+       ``runs/flat_budgets_set2.rst`` (replaced by X3's table since, on
+       the rebuilt tile; X2's stands in the history of commit 56a3d2a and
+       earlier). The tile is K8, built on the first set's views, so its
+       side of each port is as it was
    * - C3
      - every level
      - 56a3d2a on the layouts of A8, R9 and K8
@@ -846,3 +878,28 @@ Sign-off runs of the sources:
      - 31b1ade
      - ``make ci`` on a clean checkout with an empty ``HOME`` passes in
        47.5 min at 3 jobs, niced, beside the access unit's sign-off run L10
+   * - X3
+     - every level
+     - f62cf10's tile SDC and table script on the layouts of A9, R10 and K16
+     - flat timing in sta with each copy's SPEF, four runs (the recipe of
+       ``make flat-timing FLAT_SET=2``, run by hand beside the tile's
+       sign-off run so that make would not remake a stage): func at SS
+       setup -0.546 ns (TNS -100.1 ns), hold -0.059 ns; func at FF setup
+       -0.105 ns, hold -0.065 ns (TNS -16.8 ns); shift at SS hold
+       +0.020 ns; shift at FF hold -0.022 ns. The budget table of the
+       second set in ``runs/flat_budgets_set2.rst`` now holds this run:
+       the units' ``req_valid`` and ``req_dest`` use up to 1.384 ns against
+       0.950 outside, and ``u_access2``'s core inputs miss hold at FF by up
+       to 47 ps, on the tile's side of the boundary
+   * - C4
+     - every level
+     - f62cf10's scripts on the layouts of A9, R10 and K16
+     - project checks, each script run as ``make project-checks`` runs it
+       but without make, beside the tile's sign-off run: four-state reset
+       pass (17 control outputs known); scan shift pass on all three final
+       netlists (8 chains and 3,303 flops, 8 and 3,845, 48 and 22,279 at
+       the tile); static drop 0.340%, 0.306% and 2.100% per level on the
+       floorplan-stage grids, 2.411% flat; utilization 53.40% and 52.33%
+       at the floorplan; widest channel 11.664 um, notch empty; SLVT
+       2.93%, 10.01% and 9.89% of the final cells; clock arrival reported
+       at every level

@@ -662,3 +662,111 @@ with -418.8 ps of setup (TNS -47.0 ns) and 567,136 um of wire, and the
 overflow stayed in the same corridor (x = 100 to 200 um, y = 60 to
 120 um). The taller band is worth about 6% of the overflow, against 38%
 for the pin order, and is not taken further.
+
+The tile on A9 and R10 (K16)
+----------------------------
+
+K16 is the tile in make's own build (``make final-gmu_tile``, flow of
+commit 637d2d8, unchanged since in what the tile reads) on the routed
+views of A9 and R10, each written one corner a session, with the new
+synthesis (register arrays mapped after elaboration, one tie cell a
+constant bit). Its stages:
+
+================== ========= ========== ============ ======== ====================
+stage              WNS (ps)  TNS (ns)   hold (ps)    cells    other
+================== ========= ========== ============ ======== ====================
+place              -32.1     -0.17      not run      18,218   cell area 3,203 um2,
+                                                              0.705 of the rows
+tree repair (cts)  -131.4    -3.29      +4.5 (SS),   20,291   549 hold buffers;
+                                        -1.7 (FF)             0.711 of the rows
+global route       -435.0    -78.59     -67.8 (FF)   20,291   overflow 57,062 (M6
+                                                              34,136), 619,650 um
+================== ========= ========== ============ ======== ====================
+
+The overflow is K11's (53,080) on the real views: the access unit's pin
+order is A9's, so the register block's key mask still reaches the east
+units in the middle of the corridor.
+
+As in K8, the flow stops the detailed router after three passes and
+carries the layout on to fill, extraction and stream, so that the tile
+has a complete sign-off run on the partitions' current layouts:
+
+================== ========= ========== ============ ======== ====================
+stage              WNS (ps)  TNS (ns)   hold (ps)    cells    other
+================== ========= ========== ============ ======== ====================
+detailed route,    not read  not read   not read     20,291   95,870 violations
+three passes                                                  after the first pass
+                                                              (34 min), 72,771
+                                                              after the second
+                                                              (38 min), 75,112
+                                                              after the third
+                                                              (24 min), 8 threads
+extracted (func)   -546.3    -102.20    -59.0 (SS),  20,291   insertion at the
+                                        -65.1 (FF)   before   tile's flops 586.2
+                                                     fill     ps mean at SS
+extracted (shift)  +5,008    0          -6.6 (SS),
+                                        -31.1 (FF)
+================== ========= ========== ============ ======== ====================
+
+The picture (``doc/pictures/gmu_tile_final.png``, drawn from K16) shows
+where the placer put the tile's cells: the band from its west end to the
+lock partition's west channel, the central channel and the lock's west
+channel are full, while the band over the lock partition and the east
+channel, where the memory port's pins stand, hold almost none. Counted
+by instance name in K16's global-route database: of the memory port's
+424 registers, 354 stand west of x = 100 um and none east of 200 um,
+against its pins on the east edge at about x = 372 um; the remote
+entries' registers stand 1,561 between x = 100 and 200 um, 69 west and
+335 east of that. The memory port's wires therefore reach the east edge
+over the lock partition, on M6.
+
+Why the channels run out (K16)
+------------------------------
+
+The plan gives the tile's own logic about 2,040 um2 at about 35% of its
+channels. K16 places 3,203 um2 at 0.705 of its rows, and 3,582 um2 at
+0.711 after the tree stage's hold buffers. The synthesized netlist has
+5,225 flops (1,524 um2 before scan; more as scan flops), of which the
+remote entries hold 1,965, the network port 853, the request switch 501,
+the memory port 424, the response switch 316 and the register block's key
+mask 294 (counted by instance name in ``build/gmu_tile/synth.v``). With
+the rows that full, every channel's lower layers go to the cells' own
+pins, and the wires between the arms must take M6 over the partitions,
+the only horizontal layer there.
+
+Grid and reserve on M6 and M7 (K17)
+-----------------------------------
+
+K17 took K13's scratch build (access unit with the configuration pins
+first) and changed two things in the tile alone: M6 straps every 10.8 um
+instead of 5.4 over the whole tile, and a reserve of 0.10 instead of 0.15
+on M6 and M7 for the detailed router, since the corridor's M6 and M7
+carry no pins.
+
+==== ============================================ ========== ========= ========== ==========
+run  tile grid and reserve                        overflow   M6        setup at   wire
+                                                                       GR (ps)    (um)
+==== ============================================ ========== ========= ========== ==========
+K13  M6 every 5.4 um, reserve 0.15 on M6 and M7   32,816     23,011    -285.5     580,738
+K17  M6 every 10.8 um, reserve 0.10               18,301     12,997    -232.8     585,177
+==== ============================================ ========== ========= ========== ==========
+
+The router's resources on M6 rose from 474,029 to 546,512 and on M7 from
+966,475 to 1,103,572. The same halved grid fails the drop, though: the
+project's check on K17's floorplan gives 3.386% at the tile (against
+3.114% for K13 and the 2.5% share) and 2.995% flat at ``u_access1``
+(against 2.411%, limit 3%), since each partition's M5 pins are fed by
+half as many M6 straps. The change is not kept. (The project's check
+reads K16's own floorplan at 2.100% at the tile and 2.411% flat, run C4;
+the scratch floorplan of K13 read 3.114% at the tile with the same flat
+figure. That gap between two floorplans of the same grid and netlist has
+not been traced; the comparison above is between the two scratch
+floorplans.)
+
+A trap on the way: with a reserve of 0 on a layer, the global router
+leaves that layer's power straps out of its resources altogether. K13's
+tree database routed with 0 on M6 and M7 read 7,104 of overflow, with
+M6 at 627,002 of 627,002 resources (0.00% reduction); with 0.01 the
+same layer reads 495,191 (21.02% reduction, the straps) and M7 1,101,888
+(11.65%). A reserve of 0 therefore hides the straps and gives a figure
+that the detailed router cannot meet; the flow never sets 0.
