@@ -903,3 +903,24 @@ Sign-off runs of the sources:
        at the floorplan; widest channel 11.664 um, notch empty; SLVT
        2.93%, 10.01% and 9.89% of the final cells; clock arrival reported
        at every level
+   * - L11
+     - ``gmu_tile``
+     - 637d2d8's configuration and pending rows on the layout of K16 (views of A9 and R10)
+     - complete ``signoff run``, 124 min at 6 jobs beside the release
+       run's partitions: SIGNOFF FAIL, 19 checks pass, among them
+       structure, crossings, equiv, gatesim, bench, coverage (961 of 961
+       lines, 394 of 395 branches), mutants (29 of 30, 20 of 20 in control
+       logic), sdc, constrained, exceptions, grid, power and corners. rtl
+       failed only on its pending row from K8: every register now compares
+       with the RTL, so the row is removed. Open under ``signoff/pending``:
+       routing (75,112 router violations), drc (10,059 markers in 25
+       rules), lvs (272 shorts), slack (setup -0.546 ns at SS, hold
+       -0.065 ns at FF), electrical (1,592 slew pins at SS), clocks
+       (clock-pin slew 250 ps at TT on 111 pins, port skew 82.9 ps on 8
+       port registers), ir (4.19%), levels, goals (``lock_rate`` 1.986)
+       and record
+   * - L11a
+     - ``gmu_tile``
+     - as L11, ``--only levels``, with the partitions' own runs L9 and L10 copied into ``build/signoff``, where the check looks for them
+     - ``gmu_lock`` passes (L9, SIGNOFF PASS on the same GDS);
+       ``gmu_access`` stays open, since L10 on its GDS says OPEN

@@ -770,3 +770,25 @@ M6 at 627,002 of 627,002 resources (0.00% reduction); with 0.01 the
 same layer reads 495,191 (21.02% reduction, the straps) and M7 1,101,888
 (11.65%). A reserve of 0 therefore hides the straps and gives a figure
 that the detailed router cannot meet; the flow never sets 0.
+
+The tile's sign-off on K16 (L11, L11a)
+--------------------------------------
+
+L11 is the tile's complete ``signoff run`` on K16 (124 min at 6 jobs).
+Against L5 on K8, the checks that the new synthesis and constraints were
+to mend now hold on a routed layout: the RTL comparison pairs every
+register (L5: 1,147 of 3,601 apart), and crossings, exceptions and sdc
+pass, as they did on K8 only after its constraint fixes (L5b). What stays
+open is what the stopped detailed route leaves: routing (75,112
+violations), drc (10,059 markers in 25 rules, M4.S.2 2,738, M4.AUX.3 972
+and M4.S.1 770 the largest), lvs (272 shorts, against 300 on K8),
+setup (-0.546 ns at SS on 540 endpoints; the worst path runs from
+``u_access2/req_valid`` to ``op_valid[1]``, the request head through the
+corridor), hold (-0.065 ns at FF on 773 endpoints), slew (1,592 pins at
+SS), clock-pin slew (250 ps at TT on 111 pins) and port skew (82.9 ps
+against 58.8 on 8 port registers, both worst at a flop of the network
+port's request buffer), and IR drop (4.19% on VDD in the band at
+x = 131 um, where the layout also shorts VDD to VSS). ``levels`` looks
+for each partition's own run in ``build/signoff``: with L9 and L10 copied
+there (L11a), the lock partition passes and the access unit stays open
+on its 9 slew pins.

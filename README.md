@@ -11,12 +11,15 @@ banks).
 
 ![gmu_tile routed](doc/pictures/gmu_tile_final.png)
 
-The tile after its first detailed routing (run K8 in `runs/runs.rst`, drawn
-by `make picture` with `scripts/layout_picture.py`; the partitions' pictures
-show their layouts A9 and R10): the four access units
+The tile K16 on the layouts A9 and R10, with its detailed router stopped
+after three passes (run K16 in `runs/runs.rst`, drawn with
+`scripts/layout_picture.py` as `make picture` draws it; the partitions'
+pictures show A9 and R10): the four access units
 on the west, the north pair in R0 and the south pair mirrored, the lock
 partition in the south-east, the empty notch in the north-east, and the
-tile's own cells in the channels and the band between them. The routed
+tile's own cells in the channels and the band between them, crowded
+around the crossing and the band east of it while the east arm's channels
+stand nearly empty. The routed
 partitions are drawn in `doc/pictures/gmu_access_final.png` and
 `doc/pictures/gmu_lock_final.png`.
 
@@ -40,20 +43,26 @@ pins, now passes. The partitions' second budget set is made from flat
 timing of the first (integration notes, "Budget set 2"); both partitions
 meet its port budgets.
 
-The tile is not yet built on these partitions. Its last layout is K8, on
-the first-set views of A5 and R8, whose detailed router was stopped after
-three passes with 52,715 violations; run L5 is its first complete
-`signoff run`: 18 checks pass, and DRC, LVS, routing, timing, slew, clock
-slew, IR drop and the RTL comparison stay open. Global routing runs out of
-horizontal tracks in the column just east of the central channel, whatever
-the router's effort (runs K9 and K10, `runs/tile_back_end.rst`), so the
-tile needs a new floorplan or placement before it can route to the end.
-On the new synthesis, in scratch builds on estimated views, placement
-regions that stood the remote entries, network port and AXI4 master in the
-east arm made it worse (K12, overflow 193,633 against 53,080 for K11),
-and moving the access unit's configuration pins to the crossing end of its
-band-facing edge halved it (K14, 27,466); that pin order is not yet in the
-access unit's flow.
+The tile is now built on these partitions: K16 takes the routed views of
+A9 and R10 through placement, the tree, global routing, a detailed route
+stopped after three passes (75,112 violations), fill, extraction and
+stream. Its complete `signoff run` L11 passes 19 checks. The RTL
+comparison now matches every register (the synthesis that keeps the
+register arrays' names); its one failed item was the pending row left
+from K8, which is removed. DRC, LVS, routing, timing, slew, clock slew
+and port skew, IR drop, levels (the access unit's own run is OPEN),
+`lock_rate` and the record stay open, each listed in `signoff/pending`.
+The tile cannot yet route to the end: its global routes overflow by 57,062, nearly all on M6 in the corridor east of the crossing.
+Its own cells fill 0.71 of its channel rows, where the plan gave them about
+35%; with the lower layers taken by the cells' pins, the wires between the
+arms crowd onto M6 over the partitions. The measured levers so far: the
+access unit's configuration pins at the crossing end of its band-facing
+edge cut the overflow by 38% in a scratch tile (K13) but overload the unit's
+own north corners (A10, 516 overflowed edges against 63), so that order is
+not kept; M6 straps at half the density cut it by a further 44% (K17) but
+take the tile's static drop over its share; placement regions made it
+worse (K12). `make signoff` has now rebuilt both partitions from a clean
+checkout to the same bits as A9 and R10 (release run M1, still running).
 The items still open are listed below and in `signoff/pending`. Run names
 refer to `runs/runs.rst`.
 
@@ -61,79 +70,75 @@ refer to `runs/runs.rst`.
 |---|---|---|---|
 | setup slack at SS, `gmu_access` | met | +0.018 ns, routed, ECO'd by 21 flavour swaps and extracted | A9, L10 |
 | setup slack at SS, `gmu_lock` | met | +0.007 ns, routed and extracted | R10, L9 |
-| setup slack at SS, `gmu_tile` | met | -0.415 ns on 574 endpoints (TNS -78.9 ns), routed with 52,715 violations, open | K8, L5 |
-| hold at FF | met | `gmu_access` +0.002 ns, `gmu_lock` +0.004 ns, `gmu_tile` -0.013 ns (2 endpoints at SS) | A9, R10, L5 |
-| slew and clock-pin slew | Liberty's 0.32 ns; 60 ps at TT on clock pins | `gmu_lock` passes; `gmu_access` clock pins pass, 9 pins over at SS (worst 0.384 ns), open; `gmu_tile` 1,564 pins and 112 clock pins over, open | L9, L10, L5 |
-| DRC and LVS | no class beyond a stock block's | pass on both partitions; the tile's LVS finds 300 shorts and its DRC 6,711 markers in 23 rules, open | L9, L10, L5 |
-| static IR drop | 3% per rail flat, 2.5% top, 0.5% partition | passes in both partitions; 4.28% at the tile, open; flat 2.35% on the floorplan-stage grids (own check) | L9, L10, L5, C3 |
-| `access_rate` | at least 1.0 request per cycle | 1.000 | L9, L10, L5 |
-| `lock_rate` | at least 2.0 ops per cycle | 1.986, open | L5 |
-| `ready_latency` | at most 7 cycles | 6 | L5 |
-| `grant_latency` | at most 11 cycles | 10 | L5 |
-| utilization, `gmu_access` | 54% | 53.4% floorplan (the flow's report; 53.3% for A8 in C3), 62.5% routed | A9, C3 |
-| utilization, `gmu_lock` | 52% | 52.3% floorplan, 56.9% routed | R10, C3 |
-| top channels | at most 12 um | 11.66 um widest, notch empty | C3 |
-| SLVT share | at most 32% of cells at each level | 2.9% / 10.1% / 9.6% final | C3 |
-| coverage | 90% of lines and of branches | 100% / 100%, 100% / 100%, 100% / 99.7% (`gmu_access`, `gmu_lock`, `gmu_tile`) | L10, L9, L5 |
-| mutants | 26 of 30, and 14 of 20 in control logic | 30/30 and 19/20, 30/30 and 20/20, 29/30 and 20/20 | L10, L9, L5 |
+| setup slack at SS, `gmu_tile` | met | -0.546 ns on 540 endpoints (97.5 ns in all), routed with 75,112 violations, open | K16, L11 |
+| hold at FF | met | `gmu_access` +0.002 ns, `gmu_lock` +0.004 ns, `gmu_tile` -0.065 ns (773 endpoints), open | A9, R10, L11 |
+| slew and clock-pin slew | Liberty's 0.32 ns; 60 ps at TT on clock pins | `gmu_lock` passes; `gmu_access` clock pins pass, 9 pins over at SS (worst 0.384 ns), open; `gmu_tile` 1,592 pins and 111 clock pins over, open | L9, L10, L11 |
+| DRC and LVS | no class beyond a stock block's | pass on both partitions; the tile's LVS finds 272 shorts and its DRC 10,059 markers in 25 rules, open | L9, L10, L11 |
+| static IR drop | 3% per rail flat, 2.5% top, 0.5% partition | passes in both partitions; 4.19% at the tile, open; 2.10% at the tile and 2.41% flat on the floorplan-stage grids (own check) | L9, L10, L11, C4 |
+| `access_rate` | at least 1.0 request per cycle | 1.000 | L9, L10, L11 |
+| `lock_rate` | at least 2.0 ops per cycle | 1.986, open | L11 |
+| `ready_latency` | at most 7 cycles | 6 | L11 |
+| `grant_latency` | at most 11 cycles | 10 | L11 |
+| utilization, `gmu_access` | 54% | 53.4% floorplan, 62.5% routed | A9, C4 |
+| utilization, `gmu_lock` | 52% | 52.3% floorplan, 56.9% routed | R10, C4 |
+| top channels | at most 12 um | 11.66 um widest, notch empty | C4 |
+| SLVT share | at most 32% of cells at each level | 2.9% / 10.0% / 9.9% final | C4 |
+| coverage | 90% of lines and of branches | 100% / 100%, 100% / 100%, 100% / 99.7% (`gmu_access`, `gmu_lock`, `gmu_tile`) | L10, L9, L11 |
+| mutants | 26 of 30, and 14 of 20 in control logic | 30/30 and 19/20, 30/30 and 20/20, 29/30 and 20/20 | L10, L9, L11 |
 | cells, first synthesis | planned 20,000 / 21,000 / 12,000 | 22,550 / 21,786 / 15,919 | S1, `doc/plan.rst` |
 | flat timing, budget set 1 | the budgets hold in all four contexts | func at SS -0.415 ns setup; at FF -0.018 ns hold (`runs/flat_budgets_set1.rst`) | X1 |
-| flat timing, budget set 2 | the budgets hold in all four contexts | func at SS -0.415 ns setup (TNS -30.3 ns, was -77.9), inside the tile, which is not yet rebuilt on the new views; at FF -0.013 ns hold on `u_access0`'s core inputs (`runs/flat_budgets_set2.rst`) | X2 |
-| scan shift on the final netlists | every chain carries its pattern | 8, 8 and 48 chains (the tile with its partitions inside, 22,288 flops) pass | C3 |
-| four-state reset | no control output unknown after reset | 17 outputs known | C3 |
+| flat timing, budget set 2 | the budgets hold in all four contexts | func at SS -0.546 ns setup (TNS -100.1 ns) inside the tile K16, whose units' `req_valid` and `req_dest` use up to 1.384 ns against 0.950 outside; at FF -0.065 ns hold, and up to -0.047 ns on `u_access2`'s core inputs (`runs/flat_budgets_set2.rst`); X2 on K8 read -0.415 ns | X3 |
+| scan shift on the final netlists | every chain carries its pattern | 8, 8 and 48 chains (the tile with its partitions inside, 22,279 flops) pass | C4 |
+| four-state reset | no control output unknown after reset | 17 outputs known | C4 |
 
 Figures come from these runs and commits: R10 (flow of cf210b0) and its
 sign-off L9 at the configuration of c7b54b1; A9 (flow of cf210b0 to
 detailed route, ECO of 31b1ade, whose rewrite in a4538a9 gives the same 21
-swaps) and its sign-off L10 at 31b1ade; K8
-(flow of 8ce0781, on A5's and R8's views) and its complete sign-off L5 at
-834bbcc; X2 flat timing on A8, R9 and K8 with the tile SDC of 92f0dae and
-the table script of 56a3d2a; C3 project checks on those layouts with the
-scripts of 56a3d2a (the partitions' figures of X2 and C3 are A8's and
-R9's, the layouts before A9 and R10); K11 to K15 scratch builds of the
-tile at cf210b0 and c7b54b1, on views estimated from the
-partitions' tree databases. Run F9 is `make ci` on a clean checkout of
-c7b54b1 and F10 on one of 31b1ade. The ECO changes of 31b1ade take effect
-only where a level turns its ECO on, which the lock partition does not,
-but they change its ECO stage's key, so make runs that stage and the ones
-after it again; with its ECO off the stage stops before the new code, so
-it should give R10 again (not rerun). The bench
-figures come from the tile testbench on the RTL. Timing figures carry scan
-flops, clock gates, 5% OCV and the specification's uncertainty; through the
-SRAMs they rest on the typical-only SRAM views (10% derate), so they are
-estimates.
+swaps, and again in make's build of 637d2d8) and its sign-off L10 at
+31b1ade; K16 (flow of 637d2d8 on A9's and R10's routed views) and its
+complete sign-off L11 at 637d2d8's configuration and pending rows (the
+rows are rewritten from its results since), with L11a for levels; X3 flat timing and C4 project checks on A9, R10 and K16 with
+the scripts of f62cf10; X1 on the first set's layouts; K11 and K12
+scratch builds of the tile at cf210b0, and K13, K14, K15 and K17 scratch
+builds of the tile at c7b54b1, on views estimated from the
+partitions' tree databases; A10 at f52099a, a commit not kept. Release
+run M1 is `make signoff` on a clean checkout of f62cf10, stopped by the
+session's end after the partitions and before the tile's sign-off
+(`runs/runs.rst`). Run F11 is `make ci` on a clean checkout of bf797f8.
+The bench figures come from the tile testbench on the RTL. Timing figures
+carry scan flops, clock gates, 5% OCV and the specification's uncertainty;
+through the SRAMs they rest on the typical-only SRAM views (10% derate), so
+they are estimates.
 
 ## Open items
 
-- The tile (runs K8 to K14, `runs/tile_back_end.rst`). Its global routes
-  overflow by 25,000 to 53,000, nearly all on M6 in the corridor east of
-  the crossing (x = 100 to 200 um, y = 60 to 120 um), where about 2,000
-  wires cross on about 2,400 tracks. More router effort and a lower
-  placement density did not bring it down (K9, K10); placement regions
-  that stood the remote entries, network port and AXI4 master in the east
-  arm stretched them around the lock partition and nearly quadrupled it
-  (K12). The largest class of wires through the corridor was the register
-  block's key mask, which reached the east units' configuration pins in
-  the middle of their band-facing edges; with those pins packed at the
-  edge's crossing end, in a scratch copy of the unit, the overflow fell
-  from 53,080 to 27,466 (K14). That pin order is the next change to the
-  access unit's flow; the rest of the corridor's wires (the switches'
-  registers, the units' request data, the network flits) still need room.
-  Not yet tried: a lock partition no taller than the access units, so that
-  the band runs 10.8 um tall over it instead of 6.5.
-- The tile has not been rebuilt to the end on the partitions of budget set
-  2, nor with the changes its runs L4 and L5 called for: the synthesis step that keeps
-  the remote entries' register names for the RTL comparison (the placed
-  netlist of the new synthesis passes that comparison, run L5c),
-  the case analysis on the access units' tied status pins, and the
-  two-period bound on the scan inputs in func. The last two need no new
-  layout, and with them constrained, crossings, exceptions and sdc pass on
-  K8 (run L5b).
-- The tile's LVS counts the eight tied status bits of each access unit as
-  shorts, because one tie net inside the unit drives all eight pins while
-  the tile's netlist takes them as eight outputs. Synthesis now ties each
-  constant bit with its own cell (R10 is built so); the tile has not been
-  routed on partitions built that way.
+- The tile (runs K8 to K17, `runs/tile_back_end.rst`). Its global routes
+  overflow by 18,000 to 57,000, nearly all on M6 in the corridor east of
+  the crossing (x = 100 to 200 um, y = 60 to 120 um); K16, on the real
+  views of A9 and R10, reads 57,062. The tile's own cells fill 0.71 of
+  its channel rows (3,582 um2 after the tree stage, against about
+  2,040 um2 at 35% in the plan; 5,225 flops, 1,965 of them in the remote
+  entries), the placer crowds them around the crossing and the band east
+  of it, and the memory port's registers stand west of x = 100 um while
+  its pins are on the east edge. More router effort and a lower placement
+  density did not bring the overflow down (K9, K10), nor did placement
+  regions in the east arm (K12). The access unit's configuration pins at
+  the crossing end of its band-facing edge cut it by 38% in a scratch tile
+  (K13) but gave the unit 516 overflowed edges in its north corners (A10,
+  against 63), so that order is not kept; M6 straps at half the density
+  cut a further 44% (K17) but raise the tile's static drop on its
+  floorplan from 3.114% to 3.386% in the scratch pair and the flat drop to
+  2.995% against 3%. What the tile needs is room for its own logic or less
+  of it, which the plan's channel limit of 12 um and the frozen RTL both
+  bind; that choice is still open.
+- The tile's complete sign-off run L11 (on K16) leaves open: routing
+  (75,112 violations after three detailed-routing passes), LVS (272 shorts
+  where the stopped route left them), DRC, setup (-0.546 ns at SS on 540
+  endpoints) and hold (-0.065 ns at FF on 773 endpoints), slew (1,592
+  pins at SS), clock-pin slew (111 pins at TT) and port skew (82.9 ps
+  against 58.8 on 8 port registers), and IR drop (4.19% against 2.5%).
+  Each is a row of `signoff/pending` with its figure and cause. The RTL
+  comparison passes on K16, so its row is removed.
 - `gmu_access` (A9, L10) has 9 pins over the 0.32 ns slew limit at SS,
   none at TT or FF, worst 0.384 ns at `g_link[5].u_link.store_data[29]`
   behind the input buffer `input3101`, an HB3xp67 (45 pins and 0.443 ns on
@@ -143,14 +148,16 @@ estimates.
   without new wires. Its global routes carry 63 overflowed edges in the
   north-east corner, where link 7's store data meets the east edge, which
   the detailed router cleared only at its 34th pass.
-- Flat timing of the second set (X2) still misses, inside the tile: the
-  request head outputs of the units and the lock partition's lane ready
-  use up to 34 and 77 ps more than their new budgets outside, through the
-  congested column, and hold at FF misses by 13 ps on `u_access0`'s core
-  inputs.
-- `make signoff` (every level rebuilt from a clean checkout) has not been
-  run: with the tile's detailed route and its DRC it takes longer than a
-  session.
+- Flat timing of the second set on the rebuilt tile (X3) still misses,
+  inside the tile: the units' `req_valid` and `req_dest` use up to
+  1.384 ns against 0.950 outside, through the corridor, and hold at FF
+  misses by up to 47 ps on `u_access2`'s core inputs. The budget set is not
+  changed again until the tile routes.
+- `make signoff` from a clean checkout (release run M1 of f62cf10) rebuilt
+  both partitions bit for bit as A9 and R10 (same netlists and views), and
+  was stopped by the session's end before the tile's sign-off; it resumes
+  in its build folder with `SIGNOFF_RESUME=1`. A whole run takes longer
+  than a session.
 - `lock_rate` is 1.986 against a goal of 2.0. The lock partition returns at
   most one result per lane per cycle, so every cycle in which a lane has no
   result ready is lost, and with random bank conflicts the rate stays below
