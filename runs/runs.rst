@@ -924,3 +924,29 @@ Sign-off runs of the sources:
      - as L11, ``--only levels``, with the partitions' own runs L9 and L10 copied into ``build/signoff``, where the check looks for them
      - ``gmu_lock`` passes (L9, SIGNOFF PASS on the same GDS);
        ``gmu_access`` stays open, since L10 on its GDS says OPEN
+   * - L11b
+     - ``gmu_tile``
+     - as L11 with this commit's pending rows, ``--only rtl``, 18 min at 4 jobs
+     - rtl passes, 7 of 7 items: every register compares with the RTL;
+       2 of 24,541 compare points (``op[65]``,
+       ``u_remote.response_offset[2]``) rest on 20,000 random cycles, not
+       a full proof
+   * - F11
+     - every level
+     - bf797f8
+     - ``make ci`` on a clean checkout with an empty ``HOME`` passes in
+       76 min at 3 jobs, niced, beside the tile's sign-off run L11
+       and the release run M1. Later commits change records, the README
+       and ``signoff/pending``
+   * - M1
+     - every level
+     - f62cf10
+     - ``make signoff`` on a clean checkout, the release run, begun at
+       20:47 UTC with the partitions side by side: the lock partition
+       built in 117 min and the access unit in 171 min (beside K16 and
+       L11), each to the same bits as R10 and A9 (final netlists and SS
+       views of equal md5, the same 21 ECO swaps); the tile's detailed
+       route repeated K16's first two passes (95,870 and 72,771
+       violations). Stopped by the end of the session during the tile's
+       detailed route, before any sign-off step; it is to be resumed in
+       its build folder with ``SIGNOFF_RESUME=1``

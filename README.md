@@ -62,7 +62,8 @@ own north corners (A10, 516 overflowed edges against 63), so that order is
 not kept; M6 straps at half the density cut it by a further 44% (K17) but
 take the tile's static drop over its share; placement regions made it
 worse (K12). `make signoff` has now rebuilt both partitions from a clean
-checkout to the same bits as A9 and R10 (release run M1, still running).
+checkout to the same bits as A9 and R10 (release run M1, stopped in the
+tile's detailed route by the end of its session).
 The items still open are listed below and in `signoff/pending`. Run names
 refer to `runs/runs.rst`.
 
@@ -103,7 +104,7 @@ scratch builds of the tile at cf210b0, and K13, K14, K15 and K17 scratch
 builds of the tile at c7b54b1, on views estimated from the
 partitions' tree databases; A10 at f52099a, a commit not kept. Release
 run M1 is `make signoff` on a clean checkout of f62cf10, stopped by the
-session's end after the partitions and before the tile's sign-off
+session's end in the tile's detailed route, before any sign-off step
 (`runs/runs.rst`). Run F11 is `make ci` on a clean checkout of bf797f8.
 The bench figures come from the tile testbench on the RTL. Timing figures
 carry scan flops, clock gates, 5% OCV and the specification's uncertainty;
@@ -154,10 +155,10 @@ they are estimates.
   misses by up to 47 ps on `u_access2`'s core inputs. The budget set is not
   changed again until the tile routes.
 - `make signoff` from a clean checkout (release run M1 of f62cf10) rebuilt
-  both partitions bit for bit as A9 and R10 (same netlists and views), and
-  was stopped by the session's end before the tile's sign-off; it resumes
-  in its build folder with `SIGNOFF_RESUME=1`. A whole run takes longer
-  than a session.
+  both partitions bit for bit as A9 and R10 (final netlists and SS views of
+  equal md5), and was stopped by the session's end in the tile's detailed
+  route, before any sign-off step; it resumes in its build folder with
+  `SIGNOFF_RESUME=1`. A whole run takes longer than a session.
 - `lock_rate` is 1.986 against a goal of 2.0. The lock partition returns at
   most one result per lane per cycle, so every cycle in which a lane has no
   result ready is lost, and with random bank conflicts the rate stays below
