@@ -126,6 +126,11 @@ inputs.
   which break the IR share; placement regions) are not kept. A narrower
   way for the key masks into the units would change the plan's `cfg_`
   interface and is not made.
+- A repair round on the tile's global routes (scratch run K28) took hold at
+  FF from -183 to -112 ps and setup to -182 ps, but its whole reroute had
+  not finished after 31 minutes and was stopped; the hold misses that stay
+  end at the memory port's registers, whose clock arrives late. It is not
+  in the flow.
 - The tile's complete sign-off run L20 (on K27) leaves open: routing, LVS
   (102 shorts where the stopped route left them), DRC (324 markers),
   setup (-0.304 ns at SS on 374 endpoints, worst from the memory queue's
