@@ -318,3 +318,106 @@ foreach copy [lsort -integer -index 1 $copies] {
 }
 puts [format "floorplan: %d registers of the east configuration copy fixed in the band at their pins, at most %.2f um off" \
   [llength $copies] [expr {double($worst) / $dbu}]]
+
+# Stand the switches' registers in the lock partition's west channel, from
+# the notch corner down past the lock's op_ and res_ pins, fixed for global
+# placement like the copy above. Every source and sink of both switches
+# other than the access units lies east of the east units (the lock's
+# lanes, the network port and the memory port), but the placer stood them
+# at the crossing, where the four units' requests meet. Of the 1,164 nets
+# that crossed x = 120 um after placement, 1,122 ran between there (x = 80
+# to 100 um) and the band east of the east units' pins, so the east units'
+# requests and responses crossed the band twice, and x = 100 to 140 um
+# held 2,609 of the 4,626 overflowed edges (run K37). The response
+# registers take the upper rows, nearest the band, and the held requests
+# those below, towards the op_ pins.
+set switch_x0 [expr {round(($west_width + 0.1) * $dbu)}]
+set switch_x1 [expr {round(($lock_x - 0.1) * $dbu)}]
+set switch_y0 [expr {round(30.0 * $dbu)}]
+set switch_y1 [expr {round(($east_height - $margin) * $dbu)}]
+set switch_regs {}
+foreach pattern {{u_response_switch.response\\\[*} {u_request_switch.held\\\[*}} {
+  set group {}
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      regexp {\[(\d+)\\?\]} [$inst getName] -> bit
+      lappend group [list $inst $bit]
+    }
+  }
+  if {![llength $group]} { error "no register matches $pattern" }
+  foreach entry [lsort -integer -index 1 $group] { lappend switch_regs [lindex $entry 0] }
+}
+
+# Collect the channel's rows from the top and their free stretches
+set switch_rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= $switch_y0 && [$box yMax] <= $switch_y1 && [$box xMax] > $switch_x0 && [$box xMin] < $switch_x1} {
+    lappend switch_rows [list $row [$box yMin]]
+  }
+}
+set switch_rows [lmap entry [lsort -integer -decreasing -index 1 $switch_rows] {lindex $entry 0}]
+set row_free {}
+foreach row $switch_rows {
+  set box [$row getBBox]
+  set taken {}
+  foreach inst [$block getInsts] {
+    if {![$inst isPlaced] || [[$inst getMaster] isBlock]} continue
+    set cell [$inst getBBox]
+    if {[$cell yMin] >= [$box yMax] || [$cell yMax] <= [$box yMin]} continue
+    if {[$cell xMax] <= $switch_x0 || [$cell xMin] >= $switch_x1} continue
+    lappend taken [list [$cell xMin] [$cell xMax]]
+  }
+  set stretches {}
+  set start [expr {max([$box xMin], $switch_x0)}]
+  set end [expr {min([$box xMax], $switch_x1)}]
+  foreach span [lsort -integer -index 0 $taken] {
+    lassign $span x0 x1
+    if {$x0 > $start} { lappend stretches [list $start $x0] }
+    set start [expr {max($start, $x1)}]
+  }
+  if {$start < $end} { lappend stretches [list $start $end] }
+  lappend row_free $stretches
+}
+
+# Spread the registers evenly over the rows, a few to a row, so that their
+# logic finds room between them
+set per_row [expr {int(ceil(double([llength $switch_regs]) / [llength $switch_rows]))}]
+set next 0
+foreach row $switch_rows stretches $row_free {
+  set count [expr {min($per_row, [llength $switch_regs] - $next)}]
+  if {$count <= 0} break
+  set origin [[$row getBBox] xMin]
+  for {set slot 0} {$slot < $count} {incr slot} {
+    set inst [lindex $switch_regs $next]
+    set width [[$inst getMaster] getWidth]
+    set target [expr {$switch_x0 + ($slot + 1) * ($switch_x1 - $switch_x0) / ($count + 1)}]
+    set best ""
+    foreach stretch $stretches {
+      lassign $stretch x0 x1
+      set x [expr {min(max($target - $width / 2, $x0), $x1 - $width)}]
+      set x [expr {$origin + (($x - $origin) / $site_width) * $site_width}]
+      if {$x < $x0} { incr x $site_width }
+      if {$x + $width > $x1} continue
+      set cost [expr {abs($x + $width / 2 - $target)}]
+      if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $stretch $x] }
+    }
+    if {$best eq ""} break
+    lassign $best cost stretch x
+    set index [lsearch -exact $stretches $stretch]
+    set parts {}
+    if {$x > [lindex $stretch 0]} { lappend parts [list [lindex $stretch 0] $x] }
+    if {$x + $width < [lindex $stretch 1]} { lappend parts [list [expr {$x + $width}] [lindex $stretch 1]] }
+    set stretches [lreplace $stretches $index $index {*}$parts]
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x [[$row getBBox] yMin]
+    $inst setPlacementStatus FIRM
+    incr next
+  }
+}
+if {$next < [llength $switch_regs]} {
+  error "only $next of [llength $switch_regs] switch registers found a site in the lock's west channel"
+}
+puts [format "floorplan: %d switch registers fixed in the lock's west channel, x = %.3f to %.3f um, y = %.3f to %.3f um, %d rows" \
+  $next [expr {double($switch_x0) / $dbu}] [expr {double($switch_x1) / $dbu}] \
+  [expr {double($switch_y0) / $dbu}] [expr {double($switch_y1) / $dbu}] [llength $switch_rows]]
