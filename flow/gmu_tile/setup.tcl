@@ -27,9 +27,9 @@ set place_density 0.60
 # 43,934 on this netlist; against the pins and at a density of 0.60 it
 # read 12,193 (runs K18 and K20).
 set place_against_pins 1
-# The floorplan fixes the east configuration copy at its pins, and the
-# switches' registers in the lock's west channel, for global placement alone
-set place_guided_cells {east_* {u_response_switch.response\\\[*} {u_request_switch.held\\\[*}}
+# The floorplan fixes the east configuration copy at its pins for global
+# placement alone
+set place_guided_cells {east_*}
 
 # Leave the core links unbuffered, because each runs straight down into an
 # access unit's own pin, which that unit buffers
