@@ -51,5 +51,24 @@ set pins [ports_matching {scan_in* scan_en scan_mode op_* clk rst_n res_* scan_o
 place_pin_row $pins left M4 [expr {$die_height / 2}] [expr {$die_height - 1.0}]
 check_pins_placed
 
-# Power grid
-partition_grid 0.12 5.4 $macros $macro_keepout
+# Power grid. Divide the pair pitch into the straps' pitch, at most 5.4 um,
+# so that every pair channel has a strap pair just inside each end of its
+# rows. At a pitch of 5.4 um the second pair's channel had its rows' ends
+# 5.3 um from the last strap that reached them, and the floorplan-stage
+# drop read 0.744% there against the 0.5% share (check C8).
+set channel_start [expr {$bank_width + 2 * $macro_keepout}]
+set channel_width [expr {$pair_pitch - 2 * ($bank_width + 2 * $macro_keepout)}]
+set strap_span 0.336
+set end_gap 0.3
+set strap_count [expr {int(ceil($pair_pitch / 5.4))}]
+while {1} {
+  set strap_pitch [expr {$pair_pitch / $strap_count}]
+  set inside [expr {int(floor(($channel_width - 2 * $end_gap - $strap_span) / $strap_pitch))}]
+  set last_gap [expr {$channel_width - $end_gap - $inside * $strap_pitch - $strap_span}]
+  if {$last_gap <= 1.0} break
+  incr strap_count
+}
+set strap_offset [expr {fmod($channel_start + $end_gap, $strap_pitch)}]
+puts [format "floorplan: M5 straps every %.4f um from %.4f um, %d to a pair, rows end at most %.3f um past a strap" \
+  $strap_pitch $strap_offset $strap_count $last_gap]
+partition_grid 0.12 $strap_pitch $macros $macro_keepout $strap_offset

@@ -113,7 +113,8 @@ proc place_pin_row {pins edge layers from to {at ""}} {
 
 # Partition grid: followpin rails on M1 and M2 and M5 straps that carry the
 # supply pins, joined to the SRAMs' M4 pins where they cross them
-proc partition_grid {strap_width strap_pitch macro_names keepout} {
+proc partition_grid {strap_width strap_pitch macro_names keepout {strap_offset ""}} {
+  if {$strap_offset eq ""} { set strap_offset [expr {$strap_pitch / 4}] }
   add_global_connection -net VDD -pin_pattern {^VDD$} -power
   add_global_connection -net VSS -pin_pattern {^VSS$} -ground
   global_connect
@@ -123,7 +124,7 @@ proc partition_grid {strap_width strap_pitch macro_names keepout} {
   add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
   add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
   add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing 0.096 \
-    -pitch $strap_pitch -offset [expr {$strap_pitch / 4}]
+    -pitch $strap_pitch -offset $strap_offset
   add_pdn_connect -grid core -layers {M1 M2}
   add_pdn_connect -grid core -layers {M2 M5}
 
