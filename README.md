@@ -69,7 +69,13 @@ Open:
   the band over the lock at the band's width, after the release commit).
   What is left lies in the band east of the crossing, on the switches'
   wires to the east units, and clearing it needs the response and request
-  paths rearranged around the crossing (`runs/tile_back_end.rst`). The
+  paths rearranged around the crossing (`runs/tile_back_end.rst`).
+  Standing the switches' registers in the lock's west channel made it
+  worse (K38, 20,318, on M6 over `u_access3`). The global router gives M6
+  over each partition about half its tracks for the partition's own M5
+  obstruction, which the detailed router does not (`scripts/grt_capacity_probe.sh`);
+  a global route with that obstruction given at block level (K39) did not
+  finish within its limit, so that route's overflow is not known. The
   tile's global routing stops before repair while more than 1,000 edges
   overflow, so M4 has no tile layout, no tile sign-off and no flat timing.
 - The gate-level run of the tile's synthesized netlist fails in M4 with one
@@ -84,9 +90,13 @@ Open:
   counts a hardened partition's pin as logic, also with signoff 1.6d (L24).
   The row is marked `tool:`, and `make check-port-nets` stands in (6,720
   ports on K27, worst 0.544 um).
-- The lock partition's floorplan-stage drop check reads 0.744% against the
-  0.5% share (C8), at the row end under the second bank pair's top where
-  sign-off's drop on the routed layout is worst too (0.378%, a pass).
+- The lock partition's floorplan-stage drop check read 0.744% against the
+  0.5% share in M4 (C8), at row ends in the second bank pair's channel that
+  lay 5.3 um past the last M5 strap. After the release, 259fb96 sets the
+  straps' pitch to the pair pitch divided by 11 (4.844 um), the check
+  reads 0.274% (C10), and the lock rebuilt on it (R16) signs off with 29
+  checks, setup +0.004 ns and hold +0.005 ns (L25). The release's figures
+  above stay M4's until a release run carries the change.
 - Mutant 109 in the lock partition (the result merge's round-robin grant 0
   stuck at 0) survives, because the specification leaves the choice of
   the waiting bank free; mutant 103 in the access unit is argued
