@@ -42,6 +42,10 @@ set balance_cells {HB4xp67_ASAP7_75t_L 0.052 HB2xp67_ASAP7_75t_L 0.029 BUFx2_ASA
 set balance_tolerance 0.008
 set balance_rounds 6
 
+# Lockup latch at each hop between the test clocks, open while its clock is
+# low, LVT like the flops
+set lockup_latch DLLx1_ASAP7_75t_L
+
 proc microns {value} { return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}] }
 proc to_dbu {value} { return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}] }
 
@@ -735,9 +739,31 @@ proc scan_source {net} {
   }
 }
 
+# Put a lockup latch beside a flop, on the flop's own clock net, between
+# its scan output and a net of its own. Returns that net.
+proc insert_lockup_latch {flop name} {
+  set block [ord::get_db_block]
+  set latch [odb::dbInst_create $block [[ord::get_db] findMaster $::lockup_latch] $name]
+  if {$latch eq "NULL"} { error "scan: cannot create $name of $::lockup_latch" }
+  [$latch findITerm CLK] connect [[$flop findITerm CLK] getNet]
+  [$latch findITerm D] connect [[$flop findITerm QN] getNet]
+  set net [odb::dbNet_create $block ${name}_net]
+  [$latch findITerm Q] connect $net
+  lassign [$flop getLocation] x y
+  $latch setOrient [$flop getOrient]
+  $latch setLocation [expr {$x + [[$flop getMaster] getWidth]}] $y
+  $latch setPlacementStatus PLACED
+  return $net
+}
+
 # Read the chains from the placement's report and write their new order to
 # a report of its own, so that the placement's report keeps matching the
-# placed database
+# placed database. A shift edge reaches the two test clocks' trees at
+# times that no common path ties together, the tester's skew between the
+# clk and clk_reg pins included, so each hop between them gets a lockup
+# latch on the launching flop's clock. The latch holds the bit until that
+# clock falls, which gives the hop half a shift period of hold. It does
+# not invert and adds no shift, so chain lengths and end cells stay.
 proc restitch_chains_in_tree_order {report tree_report} {
   set block [ord::get_db_block]
   set channel [open $report]
@@ -761,6 +787,9 @@ proc restitch_chains_in_tree_order {report tree_report} {
   set channel [open $tree_report w]
   set crossings_before 0
   set crossings_after 0
+  set all_hops 0
+  set all_latches 0
+  set linked_latches 0
   foreach header $headers {
     set chain [lindex $header 1]
     set names [dict get $members $chain]
@@ -785,6 +814,7 @@ proc restitch_chains_in_tree_order {report tree_report} {
     # Build the tree of this chain's flops by their clock paths
     set tree [dict create]
     set leaf_of [dict create]
+    set root_of [dict create]
     foreach name $names {
       set inst [$block findInst $name]
       if {$inst eq "NULL"} { error "clock: chain $chain flop $name is not in the design" }
@@ -797,6 +827,7 @@ proc restitch_chains_in_tree_order {report tree_report} {
         dict set tree {*}$keys [list [list $name $x $y]]
       }
       dict set leaf_of $name [lindex $path end]
+      dict set root_of $name [lindex $path 0]
     }
 
     # Start at the flop nearest the scan input's pin
@@ -809,14 +840,29 @@ proc restitch_chains_in_tree_order {report tree_report} {
       error "clock: chain $chain lost or gained flops in its new order"
     }
 
-    # Rewire scan_in, the flops and the scan_out driver in the new order
+    # Rewire scan_in, the flops and the scan_out driver in the new order,
+    # with a latch at each hop between the clocks
+    regexp {\[(\d+)\]} $scan_in -> port
     set previous $in_net
+    set launching ""
+    set lines {}
+    set latches 0
     foreach name $order {
-      set si [[$block findInst $name] findITerm SI]
+      set flop [$block findInst $name]
+      if {$launching ne "" && [dict get $root_of $name] ne [dict get $root_of $launching]} {
+        set latch "scan_lockup_${port}_[incr latches]"
+        set previous [insert_lockup_latch [$block findInst $launching] $latch]
+        lappend lines "  $latch latch [dict get $root_of $launching]"
+        puts "scan: $latch on [dict get $root_of $launching] from $launching to $name"
+      }
+      set si [$flop findITerm SI]
       $si disconnect
       $si connect $previous
-      set previous [[[$block findInst $name] findITerm QN] getNet]
+      set previous [[$flop findITerm QN] getNet]
+      lappend lines "  $name"
+      set launching $name
     }
+    incr all_latches $latches
     set driver [$block findInst "[string map {[ _ ] {}} $scan_out]_driver"]
     if {$driver eq "NULL"} { error "clock: $scan_out has no driver cell" }
     [$driver findITerm A] disconnect
@@ -826,10 +872,37 @@ proc restitch_chains_in_tree_order {report tree_report} {
       if {[dict get $leaf_of [lindex $names $index]] ne [dict get $leaf_of [lindex $names [expr {$index - 1}]]]} { incr crossings_before }
       if {[dict get $leaf_of [lindex $order $index]] ne [dict get $leaf_of [lindex $order [expr {$index - 1}]]]} { incr crossings_after }
     }
-    puts $channel $header
-    foreach name $order { puts $channel "  $name" }
+
+    # Count the hops between the clocks again from the database, each link
+    # straight from a flop's QN or through a latch on that flop's clock
+    for {set index 1} {$index < [llength $order]} {incr index} {
+      set from [$block findInst [lindex $order [expr {$index - 1}]]]
+      set to [lindex $order $index]
+      if {[dict get $root_of $to] ne [dict get $root_of [$from getName]]} { incr all_hops }
+      set net [[[$block findInst $to] findITerm SI] getNet]
+      if {$net eq [[$from findITerm QN] getNet]} continue
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+      }
+      if {$driver eq "" || [[$driver getMaster] getName] ne $::lockup_latch
+          || [[$driver findITerm D] getNet] ne [[$from findITerm QN] getNet]
+          || [[$driver findITerm CLK] getNet] ne [[$from findITerm CLK] getNet]} {
+        error "scan: chain $chain links [$from getName] to $to through neither a wire nor its latch"
+      }
+      incr linked_latches
+    }
+
+    # Name the clocks that the chain holds, where placement named all that it mixed
+    regsub {^(chain \S+ clock )\S+} $header "\\1[join [lsort -unique [dict values $root_of]] ,]" header
+    puts $channel "$header latches $latches"
+    foreach line $lines { puts $channel $line }
   }
   close $channel
   puts "scan: chains restitched in clock tree order, hops between leaf clock nets $crossings_before before, $crossings_after after"
+  if {$all_latches != $all_hops || $linked_latches != $all_hops} {
+    error "scan: $all_hops hops between the clocks, $all_latches lockup latches placed and $linked_latches linked"
+  }
+  puts "scan: $all_latches lockup latches ($::lockup_latch) at the $all_hops hops between the clocks"
 }
 
