@@ -7,23 +7,30 @@ read_db $::env(DB)
 set block [ord::get_db_block]
 source flow/lib/scan.tcl
 
-# Find where a net goes next on a chain: the scan input it feeds, else
-# the one buffer whose output leads on to a scan input or a scan output.
-# Returns "block" for a partition's pin and "" for a dead end.
+# Find where a net goes next on a chain: the scan input or lockup latch
+# that it feeds, else the one repeater whose output leads on to one of
+# them or to a scan output. Returns "block" for a partition's scan input
+# and "" for a dead end. A flop's QN also feeds its functional loads, and
+# partition pins among them are no chain's end: taking them for one cut
+# the tile's chains short without a word after hold repair (run K37, cts).
 proc next_hop {net depth} {
-  set scan_inputs {}
+  set stages {}
   set buffers {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
     set master [[$iterm getInst] getMaster]
-    if {[$master isBlock]} { return block }
     set term [[$iterm getMTerm] getName]
-    if {[string match SDFH* [$master getName]] && $term eq "SI"} { lappend scan_inputs $iterm }
+    if {[$master isBlock]} {
+      if {[string match scan_in* $term]} { return block }
+      continue
+    }
+    if {[string match SDFH* [$master getName]] && $term eq "SI"} { lappend stages $iterm }
+    if {[string match DLL* [$master getName]] && $term eq "D"} { lappend stages $iterm }
     if {[regexp {^(BUF|HB|INV)} [$master getName]] && $term eq "A"} { lappend buffers $iterm }
   }
-  if {[llength $scan_inputs] > 1} { error "net [$net getName] feeds [llength $scan_inputs] scan inputs" }
-  if {[llength $scan_inputs] == 1} { return [lindex $scan_inputs 0] }
-  if {$depth > 6} { return "" }
+  if {[llength $stages] > 1} { error "net [$net getName] feeds [llength $stages] scan inputs" }
+  if {[llength $stages] == 1} { return [lindex $stages 0] }
+  if {$depth > 16} { return "" }
   set leads {}
   foreach iterm $buffers {
     set output [[[$iterm getInst] findITerm Y] getNet]
@@ -32,10 +39,7 @@ proc next_hop {net depth} {
     foreach bterm [$output getBTerms] {
       if {[string match scan_out* [$bterm getName]]} { set ends_at_port 1 }
     }
-    if {$ends_at_port} { lappend leads $iterm; continue }
-    set hop [next_hop $output [expr {$depth + 1}]]
-    if {$hop eq "block"} { return block }
-    if {$hop ne ""} { lappend leads $iterm }
+    if {$ends_at_port || [next_hop $output [expr {$depth + 1}]] ne ""} { lappend leads $iterm }
   }
   if {[llength $leads] > 1} { error "net [$net getName] leads on through [llength $leads] buffers" }
   return [lindex $leads 0]
@@ -50,6 +54,8 @@ foreach bterm [lsort -dictionary -index 0 [lmap b [$block getBTerms] {list [$b g
   if {![regexp {^scan_in\[(\d+)\]$} $port -> index]} continue
   set net [$bterm getNet]
   set flops {}
+  set lines {}
+  set latches 0
   set roots {}
   set inverters 0
   set stop ""
@@ -57,15 +63,20 @@ foreach bterm [lsort -dictionary -index 0 [lmap b [$block getBTerms] {list [$b g
     set ports [lmap b [$net getBTerms] {$b getName}]
     if {"scan_out\[$index\]" in $ports} break
     set iterm [next_hop $net 0]
-    if {$iterm eq "block"} break
-    if {$iterm eq ""} { set stop [$net getName]; break }
+    if {$iterm eq "block" && [llength $flops] == 0} break
+    if {$iterm eq "" || $iterm eq "block"} { set stop [$net getName]; break }
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
     if {[string match SDFH* $master]} {
       lappend flops [$inst getName]
+      lappend lines "  [$inst getName]"
       dict set roots [clock_root [$inst findITerm CLK]] 1
       set net [[$inst findITerm QN] getNet]
       set inverters 0
+    } elseif {[string match DLL* $master]} {
+      lappend lines "  [$inst getName] latch [clock_root [$inst findITerm CLK]]"
+      incr latches
+      set net [[$inst findITerm Q] getNet]
     } else {
       if {[string match INV* $master]} { incr inverters }
       set net [[$inst findITerm Y] getNet]
@@ -83,12 +94,18 @@ foreach bterm [lsort -dictionary -index 0 [lmap b [$block getBTerms] {list [$b g
   # Name the end by the polarity of the cells after the last flop
   set end [expr {$inverters % 2 ? "INV" : "BUF"}]
   set clocks [join [lsort [dict keys $roots]] ,]
-  puts $channel "chain $chain clock $clocks flops [llength $flops] scan_in $port scan_out scan_out\[$index\] end $end"
-  foreach name $flops { puts $channel "  $name" }
-  puts "trace: chain $chain from $port, [llength $flops] flops on $clocks, ends on $end"
+  puts $channel "chain $chain clock $clocks flops [llength $flops] scan_in $port scan_out scan_out\[$index\] end $end latches $latches"
+  foreach line $lines { puts $channel $line }
+  puts "trace: chain $chain from $port, [llength $flops] flops on $clocks and $latches lockup latches, ends on $end"
   incr total [llength $flops]
   incr chain
 }
 close $channel
-puts "trace: $chain chains, $total flops, $broken chains broken"
-if {$broken} { exit 1 }
+
+# Every scan flop of the level must lie on a chain
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} { incr scan_flops }
+}
+puts "trace: $chain chains, $total flops of $scan_flops scan flops, $broken chains broken"
+if {$broken || $total != $scan_flops} { exit 1 }
