@@ -6,11 +6,15 @@ if {[info exists ::env(STAGE)]} { set stage $::env(STAGE) }
 set database build/$level/$stage.odb
 if {[info exists ::env(DB)]} { set database $::env(DB) }
 set report build/$level/scan_chains.txt
-# The tile's tree stage restitches its chains into a report of its own
+# The tile's tree stage restitches its chains into a report of its own,
+# with a lockup latch at every hop between the clocks
+set lockups_required 0
 if {![string match *place.odb $database] && [file exists build/$level/scan_chains_tree.txt]} {
   set report build/$level/scan_chains_tree.txt
+  set lockups_required 1
 }
-puts "scan_paths: $level, $database"
+if {[info exists ::env(REPORT)]} { set report $::env(REPORT) }
+puts "scan_paths: $level, $database, $report"
 
 proc fail {message} {
   puts "FAIL scan_paths: $message"
@@ -22,6 +26,7 @@ foreach file [list $database $report] {
 }
 read_db $database
 set block [ord::get_db_block]
+source flow/lib/scan.tcl
 
 # Partition instances and the ports of the tile that feed them, as the RTL
 # connects them
@@ -31,9 +36,11 @@ if {$level eq "gmu_tile"} {
   dict set partitions u_lock 32
 }
 
-# Read the first and last flop of every chain from the stitching report
+# Read every chain of the stitching report, its flops and its lockup
+# latches with their clocks
 set first [dict create]
 set last [dict create]
+set members [dict create]
 set channel [open $report]
 while {[gets $channel line] >= 0} {
   if {[regexp {^chain \d+ .* scan_in scan_in\[(\d+)\] } $line -> port]} {
@@ -41,6 +48,12 @@ while {[gets $channel line] >= 0} {
   } elseif {[regexp {^  (\S+)$} $line -> name]} {
     if {![dict exists $first $chain]} { dict set first $chain $name }
     dict set last $chain $name
+    dict lappend members $chain [list flop $name]
+  } elseif {[regexp {^  (\S+) latch (\S+)$} $line -> name clock]} {
+    dict lappend members $chain [list latch $name $clock]
+  } elseif {[string trim $line] ne ""} {
+    puts "FAIL scan_paths: $report has a line that does not read: $line"
+    exit 1
   }
 }
 close $channel
@@ -212,7 +225,70 @@ foreach bterm [$block getBTerms] {
 }
 puts "scan_paths: $inputs scan inputs and $outputs scan outputs traced"
 
-set summary "$inputs chain inputs each to its first flop or partition pin alone, $outputs outputs each from its chain's end, scan_en on $enabled scan flops, scan_mode on $gates clock gates"
+# Chain links: each flop's scan input from the flop before it, through
+# repeaters, or from the lockup latch that the report puts between them.
+# The latch takes the QN of the flop before it and that flop's clock.
+set links 0
+set lockups 0
+set hops 0
+dict for {port entries} $members {
+  set previous ""
+  set latch ""
+  foreach entry $entries {
+    lassign $entry kind name clock
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      miss "$name of the chain at scan_in\[$port\] is not in the database"
+      set previous ""
+      set latch ""
+      continue
+    }
+
+    if {$kind eq "latch"} {
+      if {$previous eq "" || $latch ne ""} { miss "$name of the chain at scan_in\[$port\] follows no flop" }
+      if {![string match DLL* [[$inst getMaster] getName]]} { miss "$name is a [[$inst getMaster] getName], not a lockup latch" }
+      set latch $inst
+      set reported_clock $clock
+      continue
+    }
+
+    if {$previous ne ""} {
+      incr links
+      set launch_clock [clock_root [$previous findITerm CLK]]
+      set capture_clock [clock_root [$inst findITerm CLK]]
+      set source [expr {$latch ne "" ? "[$latch getName]/Q" : "[$previous getName]/QN"}]
+      lassign [source_of [[$inst findITerm SI] getNet]] driver_kind target
+      set driven [expr {$driver_kind eq "pin" ? [pin_name $target] : $target}]
+      if {$driven ne $source} { miss "$name/SI is driven by $driven, not $source" }
+
+      # Check the latch's input and clock against the flop that launches into it
+      if {$latch ne ""} {
+        incr lockups
+        lassign [source_of [[$latch findITerm D] getNet]] driver_kind target
+        set driven [expr {$driver_kind eq "pin" ? [pin_name $target] : $target}]
+        if {$driven ne "[$previous getName]/QN"} { miss "[$latch getName]/D is driven by $driven, not [$previous getName]/QN" }
+        set latch_clock [clock_root [$latch findITerm CLK]]
+        if {$latch_clock ne $launch_clock} {
+          miss "[$latch getName] is clocked by $latch_clock, not by $launch_clock of [$previous getName] that launches into it"
+        }
+        if {$latch_clock ne $reported_clock} { miss "[$latch getName] is clocked by $latch_clock, the report says $reported_clock" }
+      }
+      if {$launch_clock ne $capture_clock} {
+        incr hops
+        if {$latch eq "" && $lockups_required} {
+          miss "no lockup latch between [$previous getName] on $launch_clock and $name on $capture_clock"
+        }
+      }
+    }
+    set previous $inst
+    set latch ""
+  }
+  if {$latch ne ""} { miss "[$latch getName] ends the chain at scan_in\[$port\]" }
+}
+puts "scan_paths: $links chain links traced, $hops hops between clocks, $lockups lockup latches"
+if {$hops > $lockups && !$lockups_required} { puts "scan_paths: the tile's tree stage places the lockup latches" }
+
+set summary "$links links and $lockups lockup latches at $hops hops between clocks, $inputs chain inputs each to its first flop or partition pin alone, $outputs outputs each from its chain's end, scan_en on $enabled scan flops, scan_mode on $gates clock gates"
 if {$inputs == 0 || $outputs == 0} { fail "no chain port in $database" }
 if {$misses} { fail "$misses misses; $summary" }
 puts "PASS scan_paths: $summary"
