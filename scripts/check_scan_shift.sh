@@ -74,12 +74,15 @@ sort -n -u -k1,1 $rows | awk -v count=$count 'NR - 1 != $1 { print "port " NR - 
 } > $table
 awk '{ flops += $2 } END { print "check_scan_shift: " NR " chains, " flops " flops in the reports" }' $rows
 
-# List every flop of a report with its chain's port, its place and its
-# instance in the bench, taking out the database's escapes
+# List every flop and lockup latch of a report with its chain's port, its
+# place and its instance in the bench, taking out the database's escapes. A
+# latch takes the place of the flop after it.
 chain_order() {
   awk -v base=$2 -v scope=$3 '
     /^chain / { port = $8; gsub(/[^0-9]/, "", port); port += base; position = 0; next }
-    /^  / { name = $1; gsub(/\\/, "", name); printf "  order_bit(%d, %d, \"%s\", %s.\\%s .QN);\n", port, position, name, scope, name; position++ }
+    /^  [^ ]+ latch / { name = $1; gsub(/\\/, "", name); printf "  order_latch(%d, %d, \"%s\", %s.\\%s .Q);\n", port, position, name, scope, name; next }
+    /^  [^ ]+$/ { name = $1; gsub(/\\/, "", name); printf "  order_bit(%d, %d, \"%s\", %s.\\%s .QN);\n", port, position, name, scope, name; position++; next }
+    /^  / { print "unparsed: " $0; exit 1 }
   ' $(chain_report $1)
 }
 
@@ -100,6 +103,11 @@ chain_order() {
   esac
   echo "endtask"
 } > $work/scan_order.svh
+if grep -q '^unparsed' $work/scan_order.svh; then
+  grep '^unparsed' $work/scan_order.svh
+  fail "a line of a chain report does not parse"
+fi
+echo "check_scan_shift: $(grep -c order_latch $work/scan_order.svh) lockup latches in the reports"
 
 # Collect the netlists and the cell models. The tile can be read at an
 # earlier stage than the partition views it is built on.

@@ -5,9 +5,10 @@ level=$1
 stage=$2
 netlist=build/$level/$stage.v
 
-# Write the placed netlist from its database, scan chains included
-if [ "$stage" = place ]; then
-  database=build/$level/place.odb
+# Write the netlist of a stage before routing from its database, scan
+# chains and lockup latches included
+if [ "$stage" = place ] || [ "$stage" = tree ] || [ "$stage" = cts ]; then
+  database=build/$level/$stage.odb
   if [ ! -f "$database" ]; then
     echo "netlist: $database is missing" >&2
     exit 1
@@ -15,8 +16,8 @@ if [ "$stage" = place ]; then
   if [ ! -f "$netlist" ] || [ "$database" -nt "$netlist" ]; then
     echo "netlist: writing $netlist from $database" >&2
     echo "read_db $database; write_verilog $netlist.tmp" |
-      openroad -no_init -no_splash -exit > build/$level/place_netlist.log 2>&1 || {
-      echo "netlist: writing $netlist failed, see build/$level/place_netlist.log" >&2
+      openroad -no_init -no_splash -exit > build/$level/${stage}_netlist.log 2>&1 || {
+      echo "netlist: writing $netlist failed, see build/$level/${stage}_netlist.log" >&2
       exit 1
     }
     mv "$netlist.tmp" "$netlist"

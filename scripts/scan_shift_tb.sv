@@ -16,17 +16,38 @@ module scan_shift_tb;
   logic [CHAINS-1:0] scan_in = '0;
   wire [CHAINS-1:0] scan_out;
 
+  // Tile clock pins, each behind the shift clock by its own delay in ns
+  logic clk_pin = 1'b0;
+  logic clk_reg_pin = 1'b0;
+  real clk_delay = 0.0;
+  real clk_reg_delay = 0.0;
+  real settle = 0.0;
+
   // Functional inputs stay open, because the scan inputs alone reach the flops in shift
 `ifdef TILE
-  gmu_tile dut (.clk(clk), .clk_reg(clk), .rst_n(1'b1), .regs_rst_n(1'b1),
+  gmu_tile dut (.clk(clk_pin), .clk_reg(clk_reg_pin), .rst_n(1'b1), .regs_rst_n(1'b1),
     .scan_en(scan_en), .scan_mode(scan_mode), .scan_in(scan_in), .scan_out(scan_out));
 `else
-  `DESIGN dut (.clk(clk), .rst_n(1'b1),
+  `DESIGN dut (.clk(clk_pin), .rst_n(1'b1),
     .scan_en(scan_en), .scan_mode(scan_mode), .scan_in(scan_in), .scan_out(scan_out));
 `endif
 
   // Shift clock of 100 MHz, both tile clocks on it
   always #5 clk = ~clk;
+
+  // Skew clk_reg against clk at the pins when asked, positive for clk_reg
+  // late, as a tester may. A hop between the clocks then holds only
+  // through its lockup latch.
+  initial begin
+    int skew;
+    if (!$value$plusargs("clock_skew_ps=%d", skew)) skew = 0;
+    if (skew > 0) clk_reg_delay = skew / 1000.0;
+    else clk_delay = -skew / 1000.0;
+    settle = clk_delay + clk_reg_delay;
+    $display("scan_shift: clk_reg %0d ps after clk at the pins", skew);
+  end
+  always @(clk) clk_pin <= #(clk_delay) clk;
+  always @(clk) clk_reg_pin <= #(clk_reg_delay) clk;
 
   // Check the test controls at every shift edge. The shift constraints
   // hold both at 1, and the func constraints drop the setup check of
@@ -56,6 +77,7 @@ module scan_shift_tb;
   // bits whenever the pattern alternates there.
   int order_checked = 0;
   int order_wrong = 0;
+  int latches_checked = 0;
 
   task automatic order_bit(int port, int position, string name, logic value);
     logic expected;
@@ -64,6 +86,19 @@ module scan_shift_tb;
     if (value !== expected) begin
       order_wrong++;
       if (order_wrong <= 10) $display("scan_shift: %s, flop %0d of the chain at port %0d, holds %b instead of %b after shift %0d",
+        name, position, port, value, expected, shifted);
+    end
+  endtask
+
+  // Compare a lockup latch ahead of the flop at place n. It closed on the
+  // last edge with the bit that flop took on it, not inverted.
+  task automatic order_latch(int port, int position, string name, logic value);
+    logic expected;
+    expected = pattern[port][shifted - 1 - position] ^ (position % 2);
+    latches_checked++;
+    if (value !== expected) begin
+      order_wrong++;
+      if (order_wrong <= 10) $display("scan_shift: lockup latch %s, ahead of flop %0d of the chain at port %0d, holds %b instead of %b after shift %0d",
         name, position, port, value, expected, shifted);
     end
   endtask
@@ -120,7 +155,7 @@ module scan_shift_tb;
       for (int chain = 0; chain < CHAINS; chain++) scan_in[chain] = pattern[chain][index];
       scan_en = index != capture_at;
       @(posedge clk);
-      #1;
+      #(1 + settle);
       for (int chain = 0; chain < CHAINS; chain++) observed[chain][index] = scan_out[chain];
       shifted = index + 1;
       if (shifted > cycles - READINGS) check_order;
@@ -161,11 +196,11 @@ module scan_shift_tb;
       end
     end
 
-    // Report the readings of every flop where the reports place it
+    // Report the readings of every flop and latch where the reports place it
     if (order_wrong != 0) $display("scan_shift: %0d of %0d readings over the last %0d shifts do not hold the bit of their place in the reports",
-      order_wrong, order_checked, READINGS);
-    else $display("scan_shift: all %0d flops hold the bit of their place in the reports after each of the last %0d shifts",
-      order_checked / READINGS, READINGS);
+      order_wrong, order_checked + latches_checked, READINGS);
+    else $display("scan_shift: all %0d flops and %0d lockup latches hold the bit of their place in the reports after each of the last %0d shifts",
+      order_checked / READINGS, latches_checked / READINGS, READINGS);
 
     if (control_wrong != 0) $display("scan_shift: scan_en or scan_mode off at %0d of %0d shift edges", control_wrong,
       control_edges);
@@ -174,7 +209,8 @@ module scan_shift_tb;
     if (failed != 0 || order_wrong != 0 || control_wrong != 0)
       $display("FAIL scan_shift: %0d of %0d chains do not shift their pattern, %0d readings out of place, %0d shift edges with a control off",
         failed, CHAINS, order_wrong, control_wrong);
-    else $display("PASS scan_shift: %0d chains shift their pattern through %0d flops in order", CHAINS, order_checked / READINGS);
+    else $display("PASS scan_shift: %0d chains shift their pattern through %0d flops and %0d lockup latches in order", CHAINS,
+      order_checked / READINGS, latches_checked / READINGS);
     $finish;
   end
 
