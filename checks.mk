@@ -50,7 +50,7 @@ project-checks:
 	echo "project checks passed"
 
 # Each project check caught on a bad input
-test-checks: $(foreach l,$(LEVELS),build/$(l)/place.odb)
+test-checks: $(foreach l,$(LEVELS),build/$(l)/place.odb) build/gmu_tile/tree.odb
 	@scripts/test_checks.sh
 
 # Every level from a clean checkout to GDS, sign-off and the project checks

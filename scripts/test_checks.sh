@@ -52,7 +52,12 @@ expect_failure scan_shift_swap_crossing "do not hold the bit of their place" \
   env LEVEL=gmu_tile STAGE=place OUT=build/tests/scan NETLIST=build/tests/scan_shift_swap_crossing/gmu_tile.v \
   scripts/check_scan_shift.sh
 
-# Scan port paths
+prepare scan_lockup_wrong_clock &&
+expect_failure scan_shift_lockup_wrong_clock "chains do not shift their pattern" \
+  env LEVEL=gmu_tile STAGE=tree PARTITION_STAGE=final OUT=build/tests/scan SIM_ARGS=+clock_skew_ps=-2000 \
+  NETLIST=build/tests/scan_lockup_wrong_clock/gmu_tile.v scripts/check_scan_shift.sh
+
+# Scan port paths and chain links
 prepare scan_paths_flop_on_scan_in &&
 expect_failure scan_paths_flop_on_scan_in "scan_in\[0\] reaches scan_case_flop/D" \
   env LEVEL=gmu_lock DB=build/tests/scan_paths_flop_on_scan_in/place.odb $openroad scripts/check_scan_paths.tcl
@@ -62,6 +67,19 @@ expect_failure scan_paths_functional_scan_out "scan_out\[3\] is driven by" \
 prepare scan_paths_inverted_enable &&
 expect_failure scan_paths_inverted_enable "SE inverted" \
   env LEVEL=gmu_lock DB=build/tests/scan_paths_inverted_enable/place.odb $openroad scripts/check_scan_paths.tcl
+prepare scan_paths_missing_lockup &&
+expect_failure scan_paths_missing_lockup "no lockup latch between" \
+  env LEVEL=gmu_tile DB=build/tests/scan_paths_missing_lockup/tree.odb \
+  REPORT=build/tests/scan_paths_missing_lockup/scan_chains_tree.txt $openroad scripts/check_scan_paths.tcl
+[ -f build/tests/scan_lockup_wrong_clock/tree.odb ] &&
+expect_failure scan_paths_lockup_wrong_clock "that launches into it" \
+  env LEVEL=gmu_tile DB=build/tests/scan_lockup_wrong_clock/tree.odb $openroad scripts/check_scan_paths.tcl
+
+# Chain tracer
+prepare trace_cut_after_lockup &&
+expect_failure trace_cut_after_lockup "stops on net scan_lockup_40_1_net" \
+  env DB=build/tests/trace_cut_after_lockup/tree.odb REPORT=build/tests/trace_cut_after_lockup/trace.txt \
+  $openroad scripts/trace_scan_chains.tcl
 
 # Test controls held in the tile testbench's traffic
 expect_failure bench_scan_pulse "in functional traffic" \
