@@ -96,6 +96,13 @@ what = "unread_input"
 names = ["noc_rx_flit[127]"]
 reason = "bit 127 of a flit is spare and ignored (interface, Network port, flit table)"
 
+# Lockup latches of the tile's scan chains, placed by the tree stage at
+# each hop between clk and clk_reg
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches on the launching flop's clock, open while it is low, so that a shift hop between the test clocks holds for half a shift period against the skew between their trees and pins; in func they feed only scan inputs, which scan_en = 0 deselects"
+
 # The tile's scan inputs run straight to the partitions' scan_in pins. In
 # func, scan_en is held at 0 by case analysis, so every scan flop takes its
 # functional input, and the tile's SDC drops the setup check of these
