@@ -391,8 +391,17 @@ The tile has 48 chains on its west edge, each of at most 700 flops. Chains 0
 to 31 belong to the access units (8u to 8u+7 for unit u), 32 to 39 to the lock
 partition and 40 to 47 to the top's own logic. In ``shift``, drive
 ``scan_en`` and ``scan_mode`` to 1 and both clocks at 10 ns. ``scan_mode``
-forces every clock gate on. No chain mixes the two clocks. In functional mode,
-hold ``scan_en`` and ``scan_mode`` at 0.
+forces every clock gate on. In functional mode, hold ``scan_en`` and
+``scan_mode`` at 0.
+
+Chains 40 to 43 hold flops of both clocks. Each passes from one clock to the
+other once, through a lockup latch (``DLLx1``, named ``scan_lockup_*``) that
+is clocked by the launching flop's clock and opens while that clock is low.
+The latch holds the launched bit until the clock falls, so the hop holds for
+half a shift period and does not rest on the skew between the two trees or
+between the two clock pins. The shift constraints still time the chain ports
+with both clocks aligned at the pins, so drive them aligned in shift as
+well. The latch does not invert and adds no shift cycle.
 
 The tile's timing rests on three rules for the test port, which the chip and
 the tester must keep:
@@ -414,7 +423,11 @@ every ``scan_in`` port reaches only its chain's first scan input (or its
 partition's ``scan_in`` pin), every ``scan_out`` port is driven through
 buffers and inverters only by its chain's last flop (or its partition's
 pin), ``scan_en`` reaches the SE pin of every scan flop without inversion,
-and ``scan_mode`` reaches only the clock gates' test enables. The project's
+and ``scan_mode`` reaches only the clock gates' test enables. It also
+follows every link of the chains from flop to flop, through the lockup
+latch where a chain changes clock, and from the tile's tree stage on it
+misses a hop between the clocks that has no latch or whose latch is not
+on the launching flop's clock. The project's
 own benches keep the first two rules and check them at every edge: the
 tile testbench holds both controls at 0 through its traffic, and the scan
 shift check holds both at 1 and reads ``scan_out`` only after a shift edge.
@@ -435,20 +448,22 @@ shift check holds both at 1 and reads ``scan_out`` only after a shift edge.
    * - 32 to 39
      - ``u_lock``
      - ``clk``
-     - 480 or 481 (R12)
-   * - 40 to 46
+     - 436 or 437 (R14)
+   * - 40 to 43
+     - tile
+     - ``clk`` and ``clk_reg``
+     - 696 or 697, with one lockup latch each (K37)
+   * - 44 to 47
      - tile
      - ``clk``
-     - 544 or 545 (K27)
-   * - 47
-     - tile
-     - ``clk_reg``
-     - 354 (K27)
+     - 696 or 697 (K37)
 
 The scan flops have an inverting output (SDFHx1), and each chain ends in a
 buffer or an inverter so that it shifts upright: the bit driven on
 ``scan_in`` arrives unchanged on ``scan_out``. All 48 chains shifted a
-pattern through their 21,223 flops in order in the gate-level check of C6.
+pattern through their 22,274 flops and 4 lockup latches in order in the
+gate-level check of C11, at the tile's tree stage, also with ``clk_reg``
+2 ns early or late at the pins.
 The tile's own netlist holds the top's chains, and each partition's netlist
 its own.
 

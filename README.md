@@ -108,9 +108,14 @@ Open:
   (M4). Two survive: a constant bit in the lock partition's overflow count
   (`gmu_lock.sv:90`) and a response arbiter's grant 1 stuck at 1
   (`gmu_tile_response_switch.sv:264`). Neither has a better test yet.
-- Chains that mix the two clocks have no lockup latch at the hop between
-  them. Shift-mode timing holds those hops, but not the tester's skew
-  between the two clock pins.
+- The tile's tree stage now puts a DLLx1 lockup latch at each hop between
+  `clk` and `clk_reg` in its four mixed chains, on the launching flop's
+  clock, so a hop holds for half a shift period whatever the skew between
+  the two trees and pins. On K37's placement the four hops' hold at FF in
+  shift went from -32.9 to +12.4 ps to about +5 ns (the latches' own
+  inputs +16.6 ps or more), and the scan shift check passes with `clk_reg`
+  2 ns early or late (C11, C12). The cts stage and later stages have not
+  run with the latches, and sign-off has not seen them.
 
 Runs, causes and figures are in `runs/runs.rst`, `runs/tile_back_end.rst`
 and the other records in `runs/`. The status after M3 is in
