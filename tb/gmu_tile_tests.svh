@@ -662,6 +662,9 @@
     wait_cores();
     flags[5] = 1'b0;
 
+    // Writes on one bank from lane 0, joined by lane 1 while the overflow queue is full
+    lock_backlogs();
+
     // Streams on one bank per lane, with single ops of both lanes meeting in another bank
     lock_streams();
 
@@ -713,6 +716,64 @@
       for (int i = 0; i < 5; i++) reissue_on_every_core(picker_groups[g][i]);
       expect_named(-1);
     end
+  endtask
+
+  // Lane 0 sends a lock and an unlock of its own lock from each of 14 to 16 cores into one bank. Every op writes,
+  // so the bank starts one op in two cycles, and its queue and the overflow queue in front of it fill. Five cores
+  // of lane 1 join on the same bank some cycles later, and an op that lane 1 adds alone can meet an overflow queue
+  // with one or two free entries while op_ready is low. The partition must still take and answer every op once,
+  // with the table's outcome. The start of lane 1 is swept over eight cycles, because the cycle in which its first
+  // op meets the fullest queue depends on it.
+  localparam int BACKLOG_QUOTIENT = 5000;
+  localparam int BACKLOG_JOINING_CORES = 5;
+  localparam int BACKLOG_FIRST_DELAY = 16;
+  localparam int BACKLOG_DELAYS = 8;
+
+  task automatic lock_backlogs();
+    request_t req;
+    int       lane_cores;
+    int       k;
+    int       bursts;
+    longint   answers_before;
+    longint   answers_wanted;
+
+    progress("lock ops of both lanes on one bank while its overflow queue is full");
+    // Give the run's watchdog the bursts' time
+    cycle_limit += 3000;
+    bursts = 0;
+    for (int streaming_cores = 14; streaming_cores <= 16; streaming_cores++) begin
+      for (int delay = BACKLOG_FIRST_DELAY; delay < BACKLOG_FIRST_DELAY + BACKLOG_DELAYS; delay++) begin
+        // Program lane 0 at once and lane 1 after the delay
+        flags[6] = 1'b0;
+        for (int lane = 0; lane < 2; lane++) begin
+          lane_cores = (lane == 0) ? streaming_cores : BACKLOG_JOINING_CORES;
+          for (int c = 0; c < lane_cores; c++) begin
+            k = (lane == 0) ? c : 16 + 8 * (c % 2) + c / 2;
+            req = stim.local_request(OP_LOCK, 10, 3, stim.lock_byte(32 * lane + c + 1, BACKLOG_QUOTIENT));
+            push(k, 10, stim.wait_flag(6));
+            if (lane == 1) push(k, 10, stim.pause(delay));
+            push(k, 10, stim.once(req, ST_GRANTED));
+            req.op = OP_UNLOCK;
+            push(k, 10, stim.once(req, ST_OK));
+          end
+        end
+        answers_wanted = 2 * (streaming_cores + BACKLOG_JOINING_CORES);
+
+        // Run the burst and count its answers
+        answers_before = lock_answer_count;
+        step(2);
+        flags[6] = 1'b1;
+        wait_cores();
+        flags[6] = 1'b0;
+        count("lock answers of a burst on one bank");
+        if (lock_answer_count - answers_before != answers_wanted) begin
+          fail($sformatf("%0d lock answers to %0d ops on one bank, lane 1 joining after %0d cycles",
+                         lock_answer_count - answers_before, answers_wanted, delay));
+        end
+        bursts++;
+      end
+    end
+    progress($sformatf("%0d bursts answered in full", bursts));
   endtask
 
   int picker_groups [2][5] = '{'{0, 1, 2, 3, 7}, '{8, 9, 10, 11, 15}};
