@@ -89,3 +89,112 @@ reach a full result queue in the lock partition, so that margin is still
 nil. ``make -C tests/lock`` passes at 6, 7 and 8 banks with the new test in
 its ``all`` run. The ``gmu_access`` mutant check was not run again, since its
 benches did not change.
+
+Tile survivors after M4
+=======================
+
+The tile's mutant check has left two survivors since the release run M4,
+10 in the draw over all modules and 90 in the draw in control logic. Run U9
+repeats the check on 28e3839 with the same draw: 29 of 30 caught over all
+modules and 19 of 20 in control logic, with mutants 10 and 90 surviving.
+The locks run now catches 10. Mutant 90 changes no output of the tile, and
+a proof of the access unit's part of that argument was run (C11).
+
+One-op overflow verdict of the lock partition (10)
+--------------------------------------------------
+
+Mutant 10 inverts bit 1 of the loop constant ``parked`` in the verdict for a
+cycle in which exactly one op is parked (``rtl/lock/gmu_lock.sv:90``).
+Yosys narrows that sum to a few signed bits, so the constant 01 becomes 11,
+which is −1. The verdict then counts two ops fewer than the overflow queue
+will hold, and ``op_ready`` stays or goes high with five or six entries
+queued. The ops taken in that cycle still arrive, the six-entry queue takes
+a seventh, and its write wraps onto the oldest entry. One op is lost and
+another is answered twice.
+
+This needs the overflow queue at four or five entries while its head's
+bank is full, a cycle in which one lane alone delivers an op, and both
+lanes delivering in the next cycle in which ``op_ready`` is high. No tile
+run did that. "Every core on one bank" starts all 32 cores at once, so both
+lanes deliver together, and the two-op verdict, which is correct, decides.
+The other runs did not reach it either.
+
+The locks run has a new phase in which lane 0 (units 0 and 1) sends a LOCK
+and an UNLOCK of its own lock from each of 14, 15 or 16 cores into one
+bank. Every op writes, so the bank starts one op in two cycles and the
+queues in front of it fill. Five cores of units 2 and 3 join on lane 1
+after a delay that is swept from 16 to 23 cycles, which gives 24 bursts.
+Each op must be answered once with the lock table's outcome (GRANTED, then
+OK), the reference model judges every response, and each burst must bring
+exactly as many lock answers as it sent ops. The phase adds 2,184 cycles,
+the locks run now takes 8,051 cycles and 0.85 s, and its watchdog grows by
+3,000 cycles.
+
+On the RTL all 12 runs pass. With the mutation applied by hand to a copy of
+the RTL under ``build/``, the locks run fails in its fourth burst and the
+other 11 runs pass::
+
+    [   1725] locks: CHECK FAILED: core 18: UNLOCK of lock 0000000000138825 by owner 032a by its holder answered ERROR, expected OK
+
+A temporary copy of the bench that starts the sweep at each burst in turn
+found three bursts that fail on the mutation: 14 cores with lane 1 after 19
+and after 23 cycles, and 16 cores after 19. The margin is thin. Which burst
+meets a full queue depends on the cycle timing of the access units and the
+switches, so a change there can move every catching burst out of the
+sweep. The sweep over eight delays and three lane 0 sizes is there to keep
+some burst on it.
+
+Load enable of a unit's response register (90)
+----------------------------------------------
+
+Mutant 90 holds unit 0's network grant at 1 in the load enable of unit 0's
+response register (``rtl/tile/gmu_tile_response_switch.sv:264``), and
+nowhere else. The register then loads in every cycle, and in a cycle with
+no lock answer, memory grant or network grant it loads zeros instead of
+holding. ``response_valid[0]`` is loaded from the same three terms without
+the mutation, so the register differs from the RTL's only in cycles in
+which ``response_valid[0]`` is low. The register drives only ``u_access0``'s
+``rsp_`` fields.
+
+The access unit registers ``rsp_valid`` and the fields on every edge, and
+every reader of the registered fields is qualified by the registered valid:
+the links' direct answers, and the thread table's take, drop count,
+LOCK_WAIT entry and data write. The interface specification gives the
+fields no meaning while ``rsp_valid`` is low. Therefore the mutation
+changes no output of the tile from any common start state, and no test can
+catch it.
+
+The access unit's part of this was proved (C11). Two copies of
+``gmu_access`` from the RTL were flattened in Yosys, with the register files
+mapped to flip-flops and every flip-flop turned into an input for its state
+and an output for its next state (``expose -dff -evert-dff``). In the
+second copy every reader of the six response field registers sees a free
+input instead while ``rsp_valid_q`` is low. The first copy has the same
+input behind a multiplexer whose select is held at 0, so that both copies
+keep the same register names. ``miter -equiv`` over every output port and
+all 27,251 state bits, then ``sat -prove-asserts``, found no difference for
+any state and input (``SUCCESS``, 1.1 million variables, 24 min with
+minisat). The switch's part, that the two registers differ only while
+``response_valid[0]`` is low and that nothing else reads them, and the
+induction over cycles that joins the two parts, were argued from the RTL
+and not run through a tool.
+
+With the mutation applied by hand to a copy of the RTL under ``build/``,
+all 12 tile runs pass.
+
+Figures
+-------
+
+========================================= ============= ==============
+``gmu_tile`` mutants                      U9            U10
+========================================= ============= ==============
+over all modules                          29 of 30      30 of 30
+control logic                             19 of 20      19 of 20
+survivors                                 10, 90        90
+========================================= ============= ==============
+
+U9 ran ``signoff run signoff/gmu_tile.toml --only mutants`` in 347 s and
+U10 in 413 s, both at 4 jobs. The draw is the same in both, and in U10
+mutant 10 is caught by ``test=locks``. The score in control logic stays at
+95%, because 90 is the one survivor there and the check's own proof did
+not finish within its time limit.

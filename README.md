@@ -107,7 +107,10 @@ Open:
 - At the tile, 29 of 30 mutants and 19 of 20 in control logic are caught
   (M4). Two survive: a constant bit in the lock partition's overflow count
   (`gmu_lock.sv:90`) and a response arbiter's grant 1 stuck at 1
-  (`gmu_tile_response_switch.sv:264`). Neither has a better test yet.
+  (`gmu_tile_response_switch.sv:264`). After the release, a new phase of
+  the locks run catches the first (U10: 30 of 30), and the second changes
+  no output of the tile. That is argued, and the access unit's part of it
+  is proved (C11, `runs/mutant_survivors.rst`).
 - Chains that mix the two clocks have no lockup latch at the hop between
   them. Shift-mode timing holds those hops, but not the tester's skew
   between the two clock pins.
