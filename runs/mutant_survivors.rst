@@ -98,7 +98,7 @@ The tile's mutant check has left two survivors since the release run M4,
 repeats the check on 28e3839 with the same draw: 29 of 30 caught over all
 modules and 19 of 20 in control logic, with mutants 10 and 90 surviving.
 The locks run now catches 10. Mutant 90 changes no output of the tile, and
-a proof of the access unit's part of that argument was run (C11).
+a proof of the access unit's part of that argument was run (C13).
 
 One-op overflow verdict of the lock partition (10)
 --------------------------------------------------
@@ -164,7 +164,7 @@ fields no meaning while ``rsp_valid`` is low. Therefore the mutation
 changes no output of the tile from any common start state, and no test can
 catch it.
 
-The access unit's part of this was proved (C11). Two copies of
+The access unit's part of this was proved (C13). Two copies of
 ``gmu_access`` from the RTL were flattened in Yosys, with the register files
 mapped to flip-flops and every flip-flop turned into an input for its state
 and an output for its next state (``expose -dff -evert-dff``). In the

@@ -110,7 +110,7 @@ Open:
   (`gmu_tile_response_switch.sv:264`). After the release, a new phase of
   the locks run catches the first (U10: 30 of 30), and the second changes
   no output of the tile. That is argued, and the access unit's part of it
-  is proved (C11, `runs/mutant_survivors.rst`).
+  is proved (C13, `runs/mutant_survivors.rst`).
 - Chains that mix the two clocks have no lockup latch at the hop between
   them. Shift-mode timing holds those hops, but not the tester's skew
   between the two clock pins.
