@@ -107,7 +107,10 @@ Open:
 - At the tile, 29 of 30 mutants and 19 of 20 in control logic are caught
   (M4). Two survive: a constant bit in the lock partition's overflow count
   (`gmu_lock.sv:90`) and a response arbiter's grant 1 stuck at 1
-  (`gmu_tile_response_switch.sv:264`). Neither has a better test yet.
+  (`gmu_tile_response_switch.sv:264`). After the release, a new phase of
+  the locks run catches the first (U10: 30 of 30), and the second changes
+  no output of the tile. That is argued, and the access unit's part of it
+  is proved (C13, `runs/mutant_survivors.rst`).
 - The tile's tree stage now puts a DLLx1 lockup latch at each hop between
   `clk` and `clk_reg` in its four mixed chains, on the launching flop's
   clock, so a hop holds for half a shift period whatever the skew between
