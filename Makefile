@@ -80,7 +80,7 @@ build/%/cts.key: build/%/tree.odb FORCE
 	  flow/$*/clock.tcl flow/$*/eco.tcl constraints/$*.sdc $(session) flow/$*/setup.tcl
 
 build/%/groute.key: build/%/cts.odb FORCE
-	@$(STAMP) $@ build/$*/cts.key flow/lib/groute.tcl flow/lib/repair_session.tcl flow/lib/timing.tcl flow/lib/report.tcl \
+	@$(STAMP) $@ build/$*/cts.key flow/lib/groute.tcl flow/lib/partition_routing.tcl flow/lib/repair_session.tcl flow/lib/timing.tcl flow/lib/report.tcl \
 	  flow/$*/clock.tcl flow/$*/eco.tcl flow/$*/route.tcl constraints/$*.sdc $(session) flow/$*/setup.tcl
 
 build/%/route.key: build/%/groute.odb FORCE
@@ -88,7 +88,7 @@ build/%/route.key: build/%/groute.odb FORCE
 
 build/%/eco.key: build/%/route.odb FORCE
 	@$(STAMP) $@ build/$*/route.key flow/lib/eco.tcl flow/lib/eco_edit.tcl flow/lib/eco_swap.tcl flow/lib/extract.tcl \
-	  flow/lib/repair_session.tcl flow/lib/timing.tcl flow/lib/report.tcl \
+	  flow/lib/partition_routing.tcl flow/lib/repair_session.tcl flow/lib/timing.tcl flow/lib/report.tcl \
 	  flow/$*/clock.tcl flow/$*/eco.tcl flow/$*/route.tcl $(wildcard flow/$*/eco_route.tcl) constraints/$*.sdc $(session) \
 	  flow/$*/setup.tcl $(if $(wildcard flow/$*/eco_route.tcl),flow/lib/eco_reroute.tcl flow/lib/eco_swap_settings.tcl flow/lib/eco_reroute_settings.tcl)
 

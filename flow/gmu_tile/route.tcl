@@ -4,15 +4,15 @@
 # carry the nets that cross the partitions, between the tile's straps.
 set route_layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.15 M7 0.15}
 
-# Bound global routing to ten extra iterations and carry its overflow on
-# to the repair round, whose figures decide whether detailed routing
-# starts. With 5,135 hold buffers in the channels, the router made about
-# one extra iteration a minute.
-set route_congestion_iterations 10
+# Give global routing 50 extra iterations and carry what overflow is left
+# on to the repair round, whose figures decide whether detailed routing
+# starts. With the partitions routed as cells (below), the first route with
+# ten of them took 10 minutes and left 235 edges over (run K40).
+set route_congestion_iterations 50
 set route_allow_congestion 1
 
-# Repair slew, load, setup and hold once on the global routes, legalize
-# only the new and resized cells, and route again only their nets. Each
+# Repair slew, load, setup and hold once on the global routes and legalize
+# only the new and resized cells. Each
 # repair is bounded to the nets and endpoints that miss. Legalized with
 # every cell free, the repaired tile moved 23,000 cells by 2.4 um on
 # average and up to 95 um, and its wire grew by 35% (run K29). On K27's global
@@ -21,6 +21,11 @@ set route_allow_congestion 1
 # and its whole reroute gave no result in 31 minutes (run K28).
 set route_repair_rounds 1
 set route_legalize_changed_only 1
+
+# Route the whole tile again after the repair. The incremental reroute of
+# K40 left one edge at the lock's clk pin 183 tracks over, on the clock
+# trunk's net alone, and stopped on its congestion.
+set route_reroute_whole 1
 set route_setup_options {-repair_tns 50 -max_passes 500}
 set route_hold_options {-max_buffer_percent 5}
 
@@ -43,3 +48,8 @@ set route_violations_allowed 0
 
 # Routing stages run at four threads, pinned, so that they repeat exactly
 set_thread_count 4
+
+# Route globally over the partitions with their masters typed as cells, so
+# that the router gives M6 over them its whole capacity (see
+# flow/lib/partition_routing.tcl)
+set partition_masters_routed_as_cells {gmu_access gmu_lock}

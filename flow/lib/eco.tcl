@@ -2,6 +2,7 @@
 
 source flow/lib/repair_session.tcl
 source flow/lib/eco_edit.tcl
+source flow/lib/partition_routing.tcl
 source flow/$level/route.tcl
 
 # A level's settings for this stage alone, kept apart so that changing them
@@ -50,7 +51,7 @@ note_cells before status
 set moves_only [info exists eco_route_moves]
 file delete -force $out/eco_swaps.txt
 remove_fillers
-global_route -start_incremental
+with_partitions_as_cells { global_route -start_incremental }
 
 # Give each listed group of clock pins a buffer of its own on its leaf net
 if {[info exists eco_clock_groups]} {
@@ -213,7 +214,7 @@ if {$moves_only} {
 }
 # The routed nets fill the global router's view of the old guides, so it
 # reports congestion that the detailed router does not meet: allow it
-global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion_eco.rpt
+with_partitions_as_cells { global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion_eco.rpt }
 if {[dict size $touched] == 0} {
   write_db $out/eco.odb
   exit

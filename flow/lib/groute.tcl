@@ -1,6 +1,7 @@
 # Global routing
 
 source flow/lib/repair_session.tcl
+source flow/lib/partition_routing.tcl
 source flow/$level/route.tcl
 read_db $out/cts.odb
 source $platform_dir/setRC.tcl
@@ -20,8 +21,10 @@ set congestion_iterations 50
 if {[info exists route_congestion_iterations]} { set congestion_iterations $route_congestion_iterations }
 set congestion_options {}
 if {[info exists route_allow_congestion] && $route_allow_congestion} { lappend congestion_options -allow_congestion }
-global_route -congestion_report_file $out/congestion.rpt -congestion_iterations $congestion_iterations \
-  {*}$congestion_options -verbose
+with_partitions_as_cells {
+  global_route -congestion_report_file $out/congestion.rpt -congestion_iterations $congestion_iterations \
+    {*}$congestion_options -verbose
+}
 estimate_parasitics -global_routing
 read_tree_sdc $sdc_file merged
 leave_scan_enable_setup_to_shift
@@ -108,15 +111,19 @@ for {set round 1} {$round <= $route_repair_rounds} {incr round} {
   report_corner_timing groute_round${round}_setup
   repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin {*}$hold_options
   if {$reroute_whole} {
-    detailed_placement {*}$legalize_options
-    global_route -congestion_report_file $out/congestion_repaired.rpt -congestion_iterations 50 -allow_congestion
-    check_overflow $out/congestion_repaired.rpt $route_overflow_allowed
-  } else {
-    global_route -start_incremental
     if {$changed_only} { set status [lock_unchanged $before] }
     detailed_placement {*}$legalize_options
     if {$changed_only} { restore_status $status }
-    global_route -end_incremental -congestion_report_file $out/congestion_repaired.rpt
+    with_partitions_as_cells {
+      global_route -congestion_report_file $out/congestion_repaired.rpt -congestion_iterations 50 -allow_congestion
+    }
+    check_overflow $out/congestion_repaired.rpt $route_overflow_allowed
+  } else {
+    with_partitions_as_cells { global_route -start_incremental }
+    if {$changed_only} { set status [lock_unchanged $before] }
+    detailed_placement {*}$legalize_options
+    if {$changed_only} { restore_status $status }
+    with_partitions_as_cells { global_route -end_incremental -congestion_report_file $out/congestion_repaired.rpt }
   }
   estimate_parasitics -global_routing
   report_corner_timing groute_round$round
