@@ -208,6 +208,19 @@ $mouth setMaxDensity 30.0
 puts [format "floorplan: band from x = %.3f to %.3f um east of the crossing held to 30%% cells" \
   $access_step [expr {$access_step + 30.0}]]
 
+# Hold the rest of the band, on to a band's width past the lock's west
+# channel, to half cells, so that pin access there leaves the lower layers
+# room for the wires that run along it. The first global route of K40
+# overflowed by 198 in 147 places, all in the band from x = 120 um to the
+# corner at the lock's west channel, 120 of the 235 edges on M2 to M4,
+# where the band's cells stood at 65%.
+set band_x1 [expr {round(($lock_x + $band) * $dbu)}]
+set band_hold [odb::dbBlockage_create $block $mouth_x1 [expr {round($band_bottom * $dbu)}] \
+  $band_x1 [expr {round($band_top * $dbu)}]]
+$band_hold setMaxDensity 50.0
+puts [format "floorplan: band from x = %.3f to %.3f um held to 50%% cells" \
+  [expr {$access_step + 30.0}] [expr {$band_x1 / double($dbu)}]]
+
 # Stand each register of the east configuration copy in the band at the x
 # of the cfg_ pins that it drives, one on u_access1 and one on u_access3
 # straight across the band, and fix it there for global placement, so that

@@ -4,11 +4,14 @@
 # carry the nets that cross the partitions, between the tile's straps.
 set route_layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.15 M7 0.15}
 
-# Give global routing 50 extra iterations and carry what overflow is left
-# on to the repair round, whose figures decide whether detailed routing
-# starts. With the partitions routed as cells (below), the first route with
-# ten of them took 10 minutes and left 235 edges over (run K40).
-set route_congestion_iterations 50
+# Bound global routing to ten extra iterations and carry what overflow is
+# left on to the repair round, whose figures decide whether detailed
+# routing starts. Where overflow is left, the router takes the double
+# spacing off one clock trunk and runs its iterations again, once for each
+# trunk. With 50 iterations a round K41 stood 85 minutes in its first
+# route without ending; with ten, K40's gave 235 edges in 10 to 13 minutes,
+# as it did after three such rounds.
+set route_congestion_iterations 10
 set route_allow_congestion 1
 
 # Repair slew, load, setup and hold once on the global routes and legalize

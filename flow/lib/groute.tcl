@@ -115,9 +115,14 @@ for {set round 1} {$round <= $route_repair_rounds} {incr round} {
     detailed_placement {*}$legalize_options
     if {$changed_only} { restore_status $status }
     with_partitions_as_cells {
-      global_route -congestion_report_file $out/congestion_repaired.rpt -congestion_iterations 50 -allow_congestion
+      global_route -congestion_report_file $out/congestion_repaired.rpt -congestion_iterations $congestion_iterations -allow_congestion
     }
-    check_overflow $out/congestion_repaired.rpt $route_overflow_allowed
+
+    # Leave the overflow to the stop limits where the level sets them, so
+    # that the stopped database is kept to look at
+    if {!([info exists route_stop_limits] && $route_stop_limits)} {
+      check_overflow $out/congestion_repaired.rpt $route_overflow_allowed
+    }
   } else {
     with_partitions_as_cells { global_route -start_incremental }
     if {$changed_only} { set status [lock_unchanged $before] }
