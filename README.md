@@ -9,14 +9,14 @@ unit partition `gmu_access`, one lock partition `gmu_lock` and the tile top
 `gmu_tile`, with 14 SRAMs (two register files per access unit and six lock
 banks).
 
-<img src="doc/pictures/gmu_tile_k37_groute.png" width="620" alt="gmu_tile after the tree, with its first global route's overflow">
+<img src="doc/pictures/gmu_tile_k43_groute.png" width="620" alt="gmu_tile after the tree, with its first global route's overflow">
 
-The picture shows the tile K37 after its clock tree: the four access units
+The picture shows the tile K43 after its clock tree: the four access units
 on the west, the lock partition in the south-east and the empty notch in the
 north-east, with the tile's own cells in the channels and the bands. The
-orange marks are the edges that its first global route overflowed, over
-`u_access1` and in the band east of the crossing (drawn by
-`scripts/layout_picture.py` from K37's `cts.odb` and congestion report).
+orange marks are the edges that its first global route overflowed, in the
+band east of the crossing (drawn by `scripts/layout_picture.py` from K43's
+`cts.odb` and congestion report).
 
 ## Release 1.0
 
@@ -41,7 +41,7 @@ partitions' views and the tile's RTL, constraints and flow.
 | `ready_latency`, `grant_latency` | at most 7 and 11 cycles | 6 and 10 | M4, cabaec4 |
 | coverage | 90% of lines and branches | 100% and 100% at both partitions | M4, cabaec4 |
 | mutants | 85% overall, 70% in control | 30/30 and 19/20 at both partitions; the lock's control logic 70.0% by the tile bench alone | M4, cabaec4 |
-| `gmu_tile` routing | no overflow, no violation | first global route 4,626 edges over (M6 2,821), setup -0.260 ns at SS and hold -0.063 ns at FF on it, open | K37, 5227422 |
+| `gmu_tile` routing | no overflow, no violation | first global route 155 edges over (M6 40), 98 report entries after repair and reroute, setup -0.288 ns at SS and hold -0.047 ns at FF on the first routes, open | K43, b20c5a5 |
 | `gmu_tile` sign-off | SIGNOFF PASS | not run on the new RTL; the last complete run, L20 on K27, is in `signoff/pending` | L20, 2061db1 |
 | flat timing, budget set 2 | every context meets its budgets | not run on the new RTL, open | X5 |
 | SLVT share, top channels | at most 32%, at most 12 um | 2.9% and 10.5% at the partitions' final stage, 5.1% at the tile's placement; channels of 11.66 um in the tile's floorplan | M4, cabaec4; K37 |
@@ -63,21 +63,19 @@ Closed since the release run M3:
 
 Open:
 
-- `gmu_tile` is not routed. Its first global route went from 7,319
-  overflowed edges (K35) to 5,445 (K36, the receive pins on the notch's
-  south edge and the east configuration copy at its pins) and 4,626 (K37,
-  the band over the lock at the band's width, after the release commit).
-  What is left lies in the band east of the crossing, on the switches'
-  wires to the east units, and clearing it needs the response and request
-  paths rearranged around the crossing (`runs/tile_back_end.rst`).
-  Standing the switches' registers in the lock's west channel made it
-  worse (K38, 20,318, on M6 over `u_access3`). The global router gives M6
-  over each partition about half its tracks for the partition's own M5
-  obstruction, which the detailed router does not (`scripts/grt_capacity_probe.sh`);
-  a global route with that obstruction given at block level (K39) did not
-  finish within its limit, so that route's overflow is not known. The
-  tile's global routing stops before repair while more than 1,000 edges
-  overflow, so M4 has no tile layout, no tile sign-off and no flat timing.
+- `gmu_tile` is not routed. The global router halved M6 over each
+  partition for the partition's own M5 obstruction, as it does above
+  macros for wide vias, although no via can stand there. The groute stage
+  now routes with the partitions' masters typed as cells
+  (`flow/lib/partition_routing.tcl`), and the first global route went from
+  4,626 overflowed edges (K37) to 235 (K40). Holding the band east of the
+  crossing to half cells took it to 155, and to 98 report entries after
+  repair and a whole reroute, but cost 110 ps of setup on the first routes
+  (K43). What is left lies at x = 120 to 130 um in the band, at the step
+  between two density holds; K44 tries one hold over the whole band
+  (`runs/tile_back_end.rst`). The stage starts detailed routing only from
+  routes without overflow, so the tile still has no layout, no sign-off
+  and no flat timing.
 - The gate-level run of the tile's synthesized netlist fails in M4 with one
   of its three random power-up states, at 4 ns inside the initial reset.
   The tile's reset synchronizers start at random values, and the
@@ -85,7 +83,9 @@ Open:
   low of a unit's reset as a reset, so the assertion judges state that no
   reset has set (G2). After the release, d04c317 opens the guard only
   after four cycles of reset, and M4's netlist then passes every bench run
-  on that state (G3, by hand, not yet in a sign-off run).
+  on that state (G3). Sign-off's gate-level check now passes every run of
+  the synthesized tile from all four starts, and fails only for want of a
+  final database (G4).
 - The tile's `core_` ports read as unbuffered in the electrical check, which
   counts a hardened partition's pin as logic, also with signoff 1.6d (L24).
   The row is marked `tool:`, and `make check-port-nets` stands in (6,720
