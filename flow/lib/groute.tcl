@@ -161,7 +161,11 @@ if {[info exists route_stop_limits] && $route_stop_limits} {
   if {[info exists route_stop_ignored_endpoints]} {
     foreach path [find_timing_paths -path_delay max -corner SS -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack] {
       set endpoint [get_full_name [get_property $path endpoint]]
-      if {[lsearch -glob $route_stop_ignored_endpoints $endpoint] >= 0} continue
+      set ignored 0
+      foreach pattern $route_stop_ignored_endpoints {
+        if {[string match $pattern $endpoint]} { set ignored 1 }
+      }
+      if {$ignored} continue
       set setup [get_property $path slack]
       break
     }
