@@ -71,9 +71,10 @@ Open:
   4,626 overflowed edges (K37) to 235 (K40). Holding the band east of the
   crossing to half cells took it to 155, and to 98 report entries after
   repair and a whole reroute, but cost 110 ps of setup on the first routes
-  (K43). What is left lies at x = 120 to 130 um in the band, at the step
-  between two density holds; K44 tries one hold over the whole band
-  (`runs/tile_back_end.rst`). The stage starts detailed routing only from
+  (K43). What is left lies at x = 127 to 130 um in the band, under the
+  east units' densest band-edge pins, and one hold over the whole band
+  left it there (K44), so the next step is the access unit's pin order
+  and spread (`runs/tile_back_end.rst`). The stage starts detailed routing only from
   routes without overflow, so the tile still has no layout, no sign-off
   and no flat timing.
 - The gate-level run of the tile's synthesized netlist fails in M4 with one
