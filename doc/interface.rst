@@ -443,8 +443,9 @@ port            dir   width  meaning
 =============== ===== ====== ===========================================================
 
 In the ``shift`` mode both clocks run at 10 ns and ``scan_en`` and
-``scan_mode`` are 1. A chain holds at most 700 flops and never mixes the two
-clocks.
+``scan_mode`` are 1. A chain holds at most 700 flops. The tile's own 5,576
+flops fill its eight chains to 697, so four of them change from ``clk`` to
+``clk_reg`` once, through a lockup latch (see the integration notes, "Scan").
 
 Latency and throughput
 ----------------------

@@ -49,7 +49,7 @@ note_cells before status
 # of the swapped cells' 17 nets (run A7), and without that router the
 # resizer crashed (run A8a).
 set moves_only [info exists eco_route_moves]
-file delete -force $out/eco_swaps.txt
+file delete -force $out/eco_swaps.txt $out/eco_resizes.txt
 remove_fillers
 with_partitions_as_cells { global_route -start_incremental }
 
@@ -199,17 +199,41 @@ legalize_new_cells $before $status free
 # place for another threshold flavour keep theirs.
 set touched [drop_changed_wires $before swapped]
 puts "route: $swapped cells swapped for another flavour in place, [dict size $touched] nets to route again"
+# List the flavour swaps for the swap step. The resizer's last pass can
+# also size cells up (run R17: 5 of its 8 changes), which
+# moves pins: list those for the session with new wires
+# (flow/lib/eco_reroute.tcl), which resizes them in place where the row
+# has room.
 if {$moves_only} {
-  if {[dict size $touched]} { error "the ECO's moves changed [dict size $touched] nets' cells beyond a flavour swap" }
-  set channel [open $out/eco_swaps.txt w]
+  set swaps [open $out/eco_swaps.txt w]
+  set resizes {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before $name]} continue
+    set was [lindex [dict get $before $name] 0]
     set master [[$inst getMaster] getName]
-    if {[lindex [dict get $before $name] 0] ne $master} { puts $channel [list $name $master] }
+    if {$was eq $master} continue
+    regsub {_ASAP7_75t_(R|L|SL)$} $was {} was_base
+    regsub {_ASAP7_75t_(R|L|SL)$} $master {} base
+    if {$was_base eq $base} {
+      puts $swaps [list $name $master]
+    } else {
+      lappend resizes [list $name $was $master]
+    }
   }
-  close $channel
+  close $swaps
   puts "route: $swapped swaps listed in $out/eco_swaps.txt"
+  if {[llength $resizes]} {
+    if {!([info exists eco_route_reroute] && $eco_route_reroute)} {
+      error "the ECO's moves resized [llength $resizes] cells, and $level has no session with new wires"
+    }
+    set channel [open $out/eco_resizes.txt w]
+    foreach entry $resizes {
+      puts $channel $entry
+      puts "eco: [lindex $entry 0] from [lindex $entry 1] to [lindex $entry 2] left to the session with new wires"
+    }
+    close $channel
+  }
   exit
 }
 # The routed nets fill the global router's view of the old guides, so it

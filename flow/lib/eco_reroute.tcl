@@ -339,6 +339,41 @@ proc try_hold_buffer {pin} {
 # Note each cell's master and place, to find what the ECO touched
 note_cells before status
 
+# Make the setup ECO's resizes that the swap step could not, keeping each
+# only where the margins hold. A cell without room beside it is moved to
+# the nearest free sites by the legalization below, with every unchanged
+# cell locked (R17: two of three had no room in place, and setup stayed
+# at -2.3 ps with the third alone).
+set setup_resized 0
+set resize_list [file join $out eco_resizes.txt]
+if {[file exists $resize_list]} {
+  set channel [open $resize_list]
+  foreach line [split [read $channel] "\n"] {
+    if {[string trim $line] eq ""} continue
+    lassign $line inst_name was new_cell
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} { error "eco: $inst_name of $resize_list is not in the design" }
+    set old_cell [[$inst getMaster] getName]
+    regsub {_ASAP7_75t_(R|L|SL)$} $old_cell {} old_base
+    regsub {_ASAP7_75t_(R|L|SL)$} $was {} was_base
+    if {$old_base ne $was_base} { error "eco: $inst_name is $old_cell, not a flavour of $was" }
+    set master [[ord::get_db] findMaster $new_cell]
+    if {$master eq "NULL"} { error "eco: no cell $new_cell for $inst_name" }
+    set pins [get_pins -of_objects [get_cells $inst_name]]
+    set slacks [slacks_of $pins]
+    replace_cell $inst_name $new_cell
+    if {[keeps_margins $pins $slacks]} {
+      puts "eco: $inst_name from $old_cell to $new_cell for setup"
+      incr setup_resized
+    } else {
+      replace_cell $inst_name $old_cell
+      puts "eco: $inst_name as $new_cell loses a margin, left as $old_cell"
+    }
+  }
+  close $channel
+}
+puts "route: $setup_resized cells resized for setup"
+
 # Resize buffers that drive a net over the limit where their row has room
 set resized 0
 set unresolved {}
@@ -385,13 +420,13 @@ foreach pin_name $short {
 }
 puts "route: $held endpoints given a delay cell for hold"
 report_corner_timing eco_reroute_estimated
-if {$resized + $buffered + $held == 0} {
+if {$setup_resized + $resized + $buffered + $held == 0} {
   write_db $out/eco.odb
   exit
 }
 
-# Legalize the new cells with every other cell locked in place
-legalize_new_cells $before $status locked
+# Legalize the new and resized cells with every other cell locked in place
+legalize_new_cells $before $status free
 
 # Give each new net the guides of the net it was split from: the detailed
 # router leaves a net without guides unrouted, and reports no violation
