@@ -314,3 +314,53 @@ of R13 has the md5 sum ea1e7aa1c70fe015734c02e6ba753ac9. The partition's
 routed ECO now closes either layout, and every release run builds every
 level from nothing on one machine, so the sign-off figures of a run come
 from one tool set.
+
+The mirroring step varies from run to run (R17, C14)
+----------------------------------------------------
+
+The lock partition built at e71b24a on a new machine (R17, same OpenROAD
+binary as R13) came out worse than R16 from the same partition inputs: its
+global routes read -11.5 ps of setup at SS, and its routed ECO stopped,
+because the resizer's last pass sized three cells up where the stage allows
+only flavour swaps::
+
+   [INFO RSZ-0051] Resized 8 instances: 4 up, 1 up match, 0 down, 3 VT
+   Error: eco.tcl, 214 the ECO's moves changed 5 nets' cells beyond a flavour swap
+
+The same partition at 259fb96 (R16's commit), built beside it to global
+route, read +33.4 ps. Both builds had byte-equal ``place.odb`` and
+``tree.odb``, and the first output that differs is ``cts.odb``. The cts
+logs differ in two lines only, both from ``optimize_mirroring``, which runs
+after the last legalization:
+
+===================================== =========== ========== ============
+cts stage on R17's tree database      flipped     HPWL after ``cts.odb``
+===================================== =========== ========== ============
+R16's commit, built here              8,539       167,098.7  673c0d72...
+e71b24a, R17's build                  8,538       167,098.8  9fa63764...
+R16's commit, again (C14 A)           8,538       167,098.9  0bbd658c...
+e71b24a, again (C14 B)                8,539       167,098.7  673c0d72...
+``setarch -R``, twice (C14 C, D)      8,538/8,537            differ
+one thread, twice (C14 E, F)          8,539/8,538            differ
+without ``optimize_mirroring`` (G, H)  none                   equal
+===================================== =========== ========== ============
+
+So the mirroring step gives one of several results from one input, on one
+machine, also at one thread and with address randomization off, and the
+rest of the flow carries the difference on to the routed layout. That is
+the cause of the machine-to-machine differences of R10 to R12 as well: two
+runs may agree, as R12 and R13 did, or not. The flow now runs
+``optimize_mirroring`` only where a level asks for it. The lock partition
+and the tile do not. The access unit does, because without it the unit's
+global route overflowed by 146 edges after repair against the 80 allowed
+(A16), so the unit's layout can still vary between runs.
+
+R17 itself was taken on with a changed ECO: the swap session now lists the
+resizer's other resizes apart, and the session with new wires makes them,
+keeping each where the margins hold, and legalizes the resized cells with
+every other cell locked. The three resizes brought the estimate to +1.6 ps,
+but the routed and extracted partition read -15.5 ps at SS on
+``res_owner[29]``: two of the three resized buffers had no room in place,
+were moved, and their nets routed again, on the output path from the
+register at x = 76.7 um to its port on the west edge. R17 is not signed
+off. R18 rebuilt the partition without the mirroring step.

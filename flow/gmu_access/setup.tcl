@@ -25,6 +25,11 @@ set place_spread_buffers 1
 set unbuffered_ports {}
 set max_wire_length 0
 
+# Mirror cells after each legalization. Without it the unit's global route
+# overflowed by 146 edges after repair against the 80 allowed (run A16).
+# Its result varies from run to run (see flow/lib/cts.tcl).
+set legalize_mirroring 1
+
 # Scan
 set scan_chains 8
 set scan_max_flops 700

@@ -22,8 +22,8 @@ repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_passes
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin {*}$hold_options
 run_hook repair
 
-# Legalize, within the level's reach where it sets one. Leave out
-# optimize_mirroring here and after placement: from one tree database it
+# Legalize, within the level's reach where it sets one. Mirror cells only
+# where the level asks for it: from one tree database optimize_mirroring
 # flipped 8,537, 8,538 or 8,539 cells in six runs, also at one thread and
 # with address randomization off, and the lock partition's global routes
 # then read setup from -11.5 to +33.4 ps at SS. Without it two runs give
@@ -31,6 +31,7 @@ run_hook repair
 set legalize_options {}
 if {[info exists legalize_max_displacement]} { set legalize_options [list -max_displacement $legalize_max_displacement] }
 detailed_placement {*}$legalize_options
+if {[info exists legalize_mirroring] && $legalize_mirroring} { optimize_mirroring }
 check_placement -verbose
 
 # Report

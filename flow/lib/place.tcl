@@ -81,9 +81,10 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 }
 
 # Legalize, letting a cell that repair dropped over a partition travel
-# to the nearest channel. No optimize_mirroring, whose result varies from
-# run to run (see flow/lib/cts.tcl).
+# to the nearest channel, and mirror cells where the level asks for it
+# (see flow/lib/cts.tcl)
 detailed_placement -max_displacement {2000 400}
+if {[info exists legalize_mirroring] && $legalize_mirroring} { optimize_mirroring }
 check_placement -verbose
 
 # Report
