@@ -16,9 +16,13 @@ set lock_height [expr {double([[$lock getMaster] getHeight]) / $dbu}]
 # Derive the L-shaped outline from the footprints and the channel width.
 # Corners lie on a 0.432 x 2.16 um grid, which every track and row shares,
 # so mirrored copies keep their pins on track. That gives the channels
-# 11.664 um across and the band between the access rows 10.8 um.
+# 11.664 um across.
 set channel [snap_down $channel_width 0.432]
-set band [snap_down $channel_width 2.16]
+
+# Make the band between the access rows 11.88 um, four rows more than the
+# 2.16 um grid allows. Only the north units move by the extra 1.08 um, and
+# their band-edge pins lie on the vertical layers, so they stay on track.
+set band [snap_down $channel_width 1.08]
 set west_width [snap_up [expr {2 * $access_width + $channel}] 0.432]
 set access_step [snap_up [expr {$access_width + $channel}] 0.432]
 set lock_x [expr {$west_width + $channel}]
