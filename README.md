@@ -9,24 +9,23 @@ unit partition `gmu_access`, one lock partition `gmu_lock` and the tile top
 `gmu_tile`, with 14 SRAMs (two register files per access unit and six lock
 banks).
 
-<img src="doc/pictures/gmu_tile_k43_groute.png" width="620" alt="gmu_tile after the tree, with its first global route's overflow">
+<img src="doc/pictures/gmu_tile_k46_groute.png" width="620" alt="gmu_tile after the tree, with its first global route's overflow">
 
-The picture shows the tile K43 after its clock tree: the four access units
+The picture shows the tile K46 after its clock tree: the four access units
 on the west, the lock partition in the south-east and the empty notch in the
 north-east, with the tile's own cells in the channels and the bands. The
-orange marks are the edges that its first global route overflowed, in the
-band east of the crossing (drawn by `scripts/layout_picture.py` from K43's
-`cts.odb` and congestion report).
+orange marks are the edges that its first global route overflowed, most of
+them in the band just east of the crossing (drawn by
+`scripts/layout_picture.py` from K46's `cts.odb` and congestion report).
 
-## Release 1.0
+## Status
 
 Release 1.0 is commit cabaec4, built by the release run M4 (`make signoff`
 on a clean checkout, `runs/release_1_0.rst`). Both partitions are signed
 off in it and pass `signoff run --release`, and `make handoff` gave their
-views from M4's databases (H3). CI passes on the release commit (F19).
-The tile is not signed off: its global route
-still overflows, so it has no routed layout, and the release delivers the
-partitions' views and the tile's RTL, constraints and flow.
+views from M4's databases (H3). The tile is not signed off: its global
+route still overflows, so it has no routed layout, and the release delivers
+the partitions' views and the tile's RTL, constraints and flow.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -41,89 +40,49 @@ partitions' views and the tile's RTL, constraints and flow.
 | `ready_latency`, `grant_latency` | at most 7 and 11 cycles | 6 and 10 | M4, cabaec4 |
 | coverage | 90% of lines and branches | 100% and 100% at both partitions | M4, cabaec4 |
 | mutants | 85% overall, 70% in control | 30/30 and 19/20 at both partitions; the lock's control logic 70.0% by the tile bench alone | M4, cabaec4 |
-| `gmu_tile` routing | no overflow, no violation | first global route 155 edges over (M6 40), 98 report entries after repair and reroute, setup -0.288 ns at SS and hold -0.047 ns at FF on the first routes, open | K43, b20c5a5 |
+| `gmu_tile` routing | no overflow, no violation | first global route 110 edges over, 102 after repair and reroute, open | K46, 1fc9506 |
 | `gmu_tile` sign-off | SIGNOFF PASS | not run on the new RTL; the last complete run, L20 on K27, is in `signoff/pending` | L20, 2061db1 |
 | flat timing, budget set 2 | every context meets its budgets | not run on the new RTL, open | X5 |
-| SLVT share, top channels | at most 32%, at most 12 um | 2.9% and 10.5% at the partitions' final stage, 5.1% at the tile's placement; channels of 11.66 um in the tile's floorplan | M4, cabaec4; K37 |
+| SLVT share, top channels | at most 32%, at most 12 um | 2.9% and 10.5% at the partitions' final stage, 6.4% at the tile's global route; channels of 11.66 um and a band of 11.88 um | M4, cabaec4; K46 |
 
-Closed since the release run M3:
+Closed since the release:
 
-- A third lock result lane takes `lock_rate` from 1.986 to 2.002. Other
-  workload seeds read 1.964 to 2.004 at 6 banks, so the margin is thin.
-- The east access units read their configuration from a second copy beside
-  them, written from one narrow bus. The memory request path has its own
-  register stage, and the AXI4 master takes one local access per cycle.
-- Both partitions were rebuilt on the new RTL and signed off, and rebuilt
-  again from nothing in M4 with the same figures.
-- The scan shift check passes on the tile's chains that mix `clk` and
-  `clk_reg`, placed and in tree order (C7, C9), and a second run of the
-  tile's tree stage no longer cuts the chains from their ports.
-- The tile's scan exceptions rest on `make check-scan-paths` and on bench
-  assertions, and the test port rules are in the integration notes.
+- The lock partition's straps stand at the pair pitch over 11, and its
+  floorplan-stage drop check reads 0.274% (C10, R16, L25).
+- The mirroring step after legalization gave one of several layouts from
+  one input, which was the cause of the lock partition's differences
+  between machines. The lock partition and the tile no longer run it, and
+  two runs now give equal databases (C14, `runs/lock_routing.rst`).
+- The routed ECO no longer stops when the resizer sizes a cell up. The
+  session with new wires makes the resize and routes its nets again (R17).
+- A new phase of the tile bench's locks run catches the last surviving tile
+  mutant in control logic (U10), and the tile's gate-level check passes
+  every run of the synthesized netlist (G4). The tile's scan chains that
+  change clock do so through lockup latches (C11, C12).
 
 Open:
 
-- `gmu_tile` is not routed. The global router halved M6 over each
-  partition for the partition's own M5 obstruction, as it does above
-  macros for wide vias, although no via can stand there. The groute stage
-  now routes with the partitions' masters typed as cells
-  (`flow/lib/partition_routing.tcl`), and the first global route went from
-  4,626 overflowed edges (K37) to 235 (K40). Holding the band east of the
-  crossing to half cells took it to 155, and to 98 report entries after
-  repair and a whole reroute, but cost 110 ps of setup on the first routes
-  (K43). What is left lies at x = 127 to 130 um in the band, under the
-  east units' densest band-edge pins, and one hold over the whole band
-  left it there (K44), so the next step is the access unit's pin order
-  and spread (`runs/tile_back_end.rst`). The stage starts detailed routing only from
-  routes without overflow, so the tile still has no layout, no sign-off
-  and no flat timing.
-- The gate-level run of the tile's synthesized netlist fails in M4 with one
-  of its three random power-up states, at 4 ns inside the initial reset.
-  The tile's reset synchronizers start at random values, and the
-  assertions' guard (`reset_seen`, in six modules) takes the first random
-  low of a unit's reset as a reset, so the assertion judges state that no
-  reset has set (G2). After the release, d04c317 opens the guard only
-  after four cycles of reset, and M4's netlist then passes every bench run
-  on that state (G3). Sign-off's gate-level check now passes every run of
-  the synthesized tile from all four starts, and fails only for want of a
-  final database (G4).
-- The tile's `core_` ports read as unbuffered in the electrical check, which
-  counts a hardened partition's pin as logic, also with signoff 1.6d (L24).
-  The row is marked `tool:`, and `make check-port-nets` stands in (6,720
-  ports on K27, worst 0.544 um).
-- The lock partition's floorplan-stage drop check read 0.744% against the
-  0.5% share in M4 (C8), at row ends in the second bank pair's channel that
-  lay 5.3 um past the last M5 strap. After the release, 259fb96 sets the
-  straps' pitch to the pair pitch divided by 11 (4.844 um), the check
-  reads 0.274% (C10), and the lock rebuilt on it (R16) signs off with 29
-  checks, setup +0.004 ns and hold +0.005 ns (L25). The release's figures
-  above stay M4's until a release run carries the change.
-- Mutant 109 in the lock partition (the result merge's round-robin grant 0
-  stuck at 0) survives, because the specification leaves the choice of
-  the waiting bank free; mutant 103 in the access unit is argued
-  equivalent without a proof. The lock's control logic is caught at 70.0%
-  by the tile bench alone, exactly the release bar: the new result-queue
-  test that catches 107 is in the lock's own bench
-  (`runs/mutant_survivors.rst`).
-- At the tile, 29 of 30 mutants and 19 of 20 in control logic are caught
-  (M4). Two survive: a constant bit in the lock partition's overflow count
-  (`gmu_lock.sv:90`) and a response arbiter's grant 1 stuck at 1
-  (`gmu_tile_response_switch.sv:264`). After the release, a new phase of
-  the locks run catches the first (U10: 30 of 30), and the second changes
-  no output of the tile. That is argued, and the access unit's part of it
-  is proved (C13, `runs/mutant_survivors.rst`).
-- The tile's tree stage now puts a DLLx1 lockup latch at each hop between
-  `clk` and `clk_reg` in its four mixed chains, on the launching flop's
-  clock, so a hop holds for half a shift period whatever the skew between
-  the two trees and pins. On K37's placement the four hops' hold at FF in
-  shift went from -32.9 to +12.4 ps to about +5 ns (the latches' own
-  inputs +16.6 ps or more), and the scan shift check passes with `clk_reg`
-  2 ns early or late (C11, C12). The cts stage and later stages have not
-  run with the latches, and sign-off has not seen them.
+- `gmu_tile` is not routed. The taller band took the first global route
+  to 110 overflowed edges (K46), one track over at each, most at x = 125
+  to 130 um, where the east configuration copy's registers end under the
+  east units' key mask pins. After repair, 102 remain, and the worst setup
+  paths are the reset input's maximum delay and `noc_rx_valid` into a
+  clock gate's copies on four tree branches (`runs/tile_back_end.rst`).
+  So the tile has no layout, no sign-off and no flat timing.
+- The access unit still runs the mirroring step, without which its global
+  route overflows (A16), so its layout can differ between runs.
+- The tile's `core_` ports read as unbuffered in the electrical check
+  (a `tool:` row in `signoff/pending`); `make check-port-nets` stands in.
+- The lock's control logic is caught at 70.0% by the tile bench alone,
+  the release bar. Mutant 109 survives as a free choice and 103 is argued
+  equivalent (`runs/mutant_survivors.rst`).
+- `make check-layout` counts the tile's four chains that change clock as a
+  fault, because the plan has no chain mix the clocks. The tile's 5,576
+  flops need the mix to stay within eight chains of 700.
 
 Runs, causes and figures are in `runs/runs.rst`, `runs/tile_back_end.rst`
-and the other records in `runs/`. The status after M3 is in
-`runs/status_m3.rst`.
+and the other records in `runs/`. The status after M3 and after M4 is in
+`runs/status_m3.rst` and `runs/status_m4.rst`.
 
 ## Using the repository
 
