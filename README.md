@@ -69,6 +69,11 @@ Open:
   paths are the reset input's maximum delay and `noc_rx_valid` into a
   clock gate's copies on four tree branches (`runs/tile_back_end.rst`).
   So the tile has no layout, no sign-off and no flat timing.
+- The lock partition rebuilt without the mirroring step (R18, 4eba13b)
+  meets setup by 0.023 ns and hold by 0.004 ns, but fails sign-off on one
+  DRC marker (`V0.M1.AUX.3`, L28), whose cause has not been looked into.
+  The access unit built on the same machine signs off with M4's figures
+  (A15, L27).
 - The access unit still runs the mirroring step, without which its global
   route overflows (A16), so its layout can differ between runs.
 - The tile's `core_` ports read as unbuffered in the electrical check
