@@ -363,4 +363,9 @@ but the routed and extracted partition read -15.5 ps at SS on
 ``res_owner[29]``: two of the three resized buffers had no room in place,
 were moved, and their nets routed again, on the output path from the
 register at x = 76.7 um to its port on the west edge. R17 is not signed
-off. R18 rebuilt the partition without the mirroring step.
+off. R18 rebuilt the partition without the mirroring step. Its
+global routes read +30.2 ps at SS, its ECO needed one delay cell for hold,
+and the routed partition reads +22.7 ps at SS and +4.5 ps of hold at FF.
+Its sign-off (L28) fails on a single DRC marker (``V0.M1.AUX.3`` at
+(132.52, 63.05) um) that the detailed router left, and passes every other
+check.
