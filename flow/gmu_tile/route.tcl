@@ -2,7 +2,10 @@
 
 # Reserve part of each layer's tracks for the detailed router. M6 and M7
 # carry the nets that cross the partitions, between the tile's straps.
-set route_layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.15 M7 0.15}
+# M2 and M4 keep 0.2: with 0.25 the first global route of K46 overflowed
+# by one track at each of 110 edges, 99 of its 138 on M2 and M4, most in
+# the band east of the crossing.
+set route_layer_adjustments {M2 0.2 M3 0.25 M4 0.2 M5 0.25 M6 0.15 M7 0.15}
 
 # Bound global routing to ten extra iterations and carry what overflow is
 # left on to the repair round, whose figures decide whether detailed
