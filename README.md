@@ -9,14 +9,14 @@ unit partition `gmu_access`, one lock partition `gmu_lock` and the tile top
 `gmu_tile`, with 14 SRAMs (two register files per access unit and six lock
 banks).
 
-<img src="doc/pictures/gmu_tile_k46_groute.png" width="620" alt="gmu_tile after the tree, with its first global route's overflow">
+<img src="doc/pictures/gmu_tile_k48_groute.png" width="620" alt="gmu_tile after the tree, with its first global route's overflow">
 
-The picture shows the tile K46 after its clock tree: the four access units
+The picture shows the tile K46 after its clock tree, with the overflow of K48's first global route on it: the four access units
 on the west, the lock partition in the south-east and the empty notch in the
 north-east, with the tile's own cells in the channels and the bands. The
-orange marks are the edges that its first global route overflowed, most of
-them in the band just east of the crossing (drawn by
-`scripts/layout_picture.py` from K46's `cts.odb` and congestion report).
+orange marks are the overflowed edges, most of them in the band just east
+of the crossing (drawn by `scripts/layout_picture.py` from K46's `cts.odb`
+and K48's congestion report).
 
 ## Status
 
@@ -40,10 +40,10 @@ the partitions' views and the tile's RTL, constraints and flow.
 | `ready_latency`, `grant_latency` | at most 7 and 11 cycles | 6 and 10 | M4, cabaec4 |
 | coverage | 90% of lines and branches | 100% and 100% at both partitions | M4, cabaec4 |
 | mutants | 85% overall, 70% in control | 30/30 and 19/20 at both partitions; the lock's control logic 70.0% by the tile bench alone | M4, cabaec4 |
-| `gmu_tile` routing | no overflow, no violation | first global route 110 edges over, 102 after repair and reroute, open | K46, 1fc9506 |
+| `gmu_tile` routing | no overflow, no violation | first global route 57 edges over, 68 after repair and reroute, setup -0.136 ns at SS after repair, open | K48, d45caf5 |
 | `gmu_tile` sign-off | SIGNOFF PASS | not run on the new RTL; the last complete run, L20 on K27, is in `signoff/pending` | L20, 2061db1 |
 | flat timing, budget set 2 | every context meets its budgets | not run on the new RTL, open | X5 |
-| SLVT share, top channels | at most 32%, at most 12 um | 2.9% and 10.5% at the partitions' final stage, 6.4% at the tile's global route; channels of 11.66 um and a band of 11.88 um | M4, cabaec4; K46 |
+| SLVT share, top channels | at most 32%, at most 12 um | 2.9% and 10.5% at the partitions' final stage, 6.3% at the tile's global route; channels of 11.66 um and a band of 11.88 um | M4, cabaec4; K48 |
 
 Closed since the release:
 
@@ -62,13 +62,13 @@ Closed since the release:
 
 Open:
 
-- `gmu_tile` is not routed. The taller band took the first global route
-  to 110 overflowed edges (K46), one track over at each, most at x = 125
-  to 130 um, where the east configuration copy's registers end under the
-  east units' key mask pins. After repair, 102 remain, and the worst setup
-  paths are the reset input's maximum delay and `noc_rx_valid` into a
-  clock gate's copies on four tree branches (`runs/tile_back_end.rst`).
-  So the tile has no layout, no sign-off and no flat timing.
+- `gmu_tile` is not routed. A band 11.88 um tall and 0.2 of M2 and M4
+  reserved took the first global route to 57 overflowed edges (K46, K48).
+  After repair 68 remain, 60 of them at x = 125 to 130 um, where the east
+  configuration copy's registers end under the east units' key mask pins,
+  and setup at SS is -136.1 ps on `noc_rx_valid` into a clock gate's
+  copies on four tree branches (`runs/tile_back_end.rst`). So the tile has
+  no layout, no sign-off and no flat timing.
 - The lock partition rebuilt without the mirroring step (R18, 4eba13b)
   meets setup by 0.023 ns and hold by 0.004 ns, but fails sign-off on one
   DRC marker (`V0.M1.AUX.3`, L28), whose cause has not been looked into.
