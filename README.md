@@ -11,12 +11,13 @@ banks).
 
 <img src="doc/pictures/gmu_tile_k48_groute.png" width="620" alt="gmu_tile after the tree, with its first global route's overflow">
 
-The picture shows the tile K46 after its clock tree, with the overflow of K48's first global route on it: the four access units
+The picture shows the tile K46 after its clock tree: the four access units
 on the west, the lock partition in the south-east and the empty notch in the
 north-east, with the tile's own cells in the channels and the bands. The
-orange marks are the overflowed edges, most of them in the band just east
-of the crossing (drawn by `scripts/layout_picture.py` from K46's `cts.odb`
-and K48's congestion report).
+orange marks are the edges that K48's first global route overflowed, most
+of them in the band just east of the crossing (drawn by
+`scripts/layout_picture.py` from K46's `cts.odb` and K48's congestion
+report).
 
 ## Status
 
