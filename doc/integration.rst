@@ -261,10 +261,11 @@ to the tile. The register map is in "Punakha-GMU interface, Register port".
 
 Every tile in the system must hold the same ``NODE_BITS`` and key masks,
 because every requester must find the same home node and local address for a
-global address. Each tile holds its own ``NODE_ID``. Change the configuration
-values only while no request is in flight anywhere in the system. Until
-``NODE_ID`` is written it is 0, and the tile answers ERROR to request flits
-for any other node.
+global address. Each tile holds its own ``NODE_ID``. Change ``NODE_ID`` only
+while no request is in flight anywhere in the system, and the other values in
+every tile only as the interface allows ("Punakha-GMU interface, Configuration
+values"). Until ``NODE_ID`` is written it is 0, and the tile answers ERROR
+to request flits for any other node.
 
 Port budgets
 ------------

@@ -133,7 +133,7 @@ the scrambled granule is ``g[i] XOR parity(u AND KEY_MASKi)``. The other bits
 of *g* are unchanged.
 
 * The home node is the low *b* bits of the scrambled granule, zero-extended
-  to seven bits. With *b* = 0 every address is at this node.
+  to seven bits. With *b* = 0 every address is at node 0.
 * The local byte address at the home node is ``{g[41:b], addr[5:0]}``, and
   the local doubleword address is that shifted right by three.
 * A local doubleword address of more than 32 bits (any bit above bit 31 set)
@@ -214,14 +214,14 @@ any other status        READY, with that status and the data
 Lock retry
 ~~~~~~~~~~
 
-The unit retries LOCK_WAIT slots in hardware. ``BACKOFF`` cycles after a slot
-enters LOCK_WAIT, or after the unit's previous retry, the retry engine takes
-the next LOCK_WAIT slot in slot order after the one it retried last. It flips
-the slot's sequence bit, makes it PENDING, and sends a LOCK for the stored
-address, to the lock partition or to the network as the address's home
-decides. The answer returns as a response to the slot. A LOCK that was answered
-DEFERRED can therefore end in FULL or ERROR as well as GRANTED, when its set
-has filled before the retry. A remote DENIED that arrives after the holder has
+The unit retries LOCK_WAIT slots in hardware. ``BACKOFF`` cycles after the
+later of the unit's previous retry and the last time any of its slots entered
+LOCK_WAIT, the retry engine takes the next LOCK_WAIT slot in slot order after
+the one it retried last. It flips the slot's sequence bit, makes it PENDING,
+and sends a LOCK to the home node and local address stored with the slot's
+LOCK, through the lock partition or the network. The answer returns as a
+response to the slot. A LOCK that was answered DEFERRED can therefore end in
+FULL or ERROR as well as GRANTED, when its set has filled before the retry. A remote DENIED that arrives after the holder has
 unlocked still puts the slot in LOCK_WAIT, and its retry is granted. The tile
 does not detect threads that wait on each other's locks: such a cycle is a
 software deadlock, retried forever. A retry uses the
@@ -235,7 +235,12 @@ Each core has a round-robin picker. ``core_next_valid`` is high while any of
 the core's 16 slots is READY, and ``core_next_tid`` then names the first READY
 thread in the order *p*, *p*+1, ..., *p*+15 (mod 16), where *p* is one more
 than the thread of the core's last accepted request (0 after reset). Both
-outputs are registered and follow a slot's change by two cycles.
+outputs are registered and follow a slot's change by two cycles. At the
+ports, a thread that a YIELD makes READY is named from the cycle after its
+DEFERRED response is first valid, a thread whose stored answer is taken
+leaves the order from the cycle after that answer is first valid, and a new
+*p* is used from the third cycle after its request's acceptance, counting the
+acceptance cycle as 0.
 
 Lock table
 ----------
@@ -318,11 +323,13 @@ bits     field        meaning
                       FULL 4, ERROR 5
 99:96    size_offset  access size and byte offset in the doubleword, see below
 95:64    addr         local doubleword address at the destination
-63:0     data         store data or load data, right-aligned
+63:0     data         store data, or load data right-aligned and zero-extended
 ======== ============ ==============================================================
 
 ``size_offset`` is 1 for eight bytes, 2 + offset/4 for four, 4 + offset/2 for
-two and 8 + offset for one byte. 0 is not used and answers ERROR.
+two and 8 + offset for one byte. 0 is not used and answers ERROR. A lock
+op's flit carries its core request's size and offset, which the home node
+does not use.
 
 A request flit sent by the tile carries ``NODE_ID`` as src, the home node as
 dst and the slot's tag. The response flit that answers it has src and dst
@@ -372,7 +379,9 @@ LOAD or STORE is offered on ``mem_ar``, or on ``mem_aw`` and ``mem_w``, 6
 cycles after it is accepted at the core port, counting the cycle of acceptance
 as 0. Its core response is valid 5 cycles after the cycle in which its R or B
 beat is taken. The memory path has no latency limit. Under contention both
-delays can be longer, never shorter.
+delays can be longer, never shorter. While the router returns no response
+credit, a remote access's R or B beat can wait at the head of its channel in
+the tile, and local accesses' beats behind it wait until credits return.
 
 Register port
 -------------
@@ -382,7 +391,10 @@ Register port
 data, strb), ``regs_b*`` (valid, ready, resp), ``regs_ar*`` (valid, ready,
 addr) and ``regs_r*`` (valid, ready, data, resp). A write is taken when AW and
 W are both valid, in one cycle, and its response is held until accepted.
-One write and one read may be in flight. WSTRB selects the bytes written.
+The port takes one write and one read at a time: AWREADY and WREADY stay low
+until the previous write's response has been accepted, and ARREADY until the
+previous read's. WSTRB selects the bytes written. A write to ``DROP_COUNT``
+answers OKAY and changes nothing.
 
 =========== ====================== ====== ============ ===================================
 offset      register               access reset value  meaning
@@ -427,7 +439,8 @@ before AW and W are taken is placed with the old value, and one accepted in
 between with either. Values may be changed in mid-traffic, but you must keep
 requests whose home node or local address would change out of that window.
 A slot that is PENDING or READY keeps its answer across a change, because the
-thread table compares global addresses.
+thread table compares global addresses. Change ``NODE_ID`` only while no
+request is in flight to or from the tile.
 
 Test ports
 ----------
@@ -458,10 +471,12 @@ cycles after the cycle in which it is valid at ``noc_rx``, when no other
 thread of that core is READY.
 
 An access unit accepts one request per cycle while its eight cores offer
-requests every cycle and no retry waits, whether the requests are remote or
-local. The lock partition accepts one op per lane per cycle while the ops
-spread over its banks, and returns up to three answers per cycle, so the
-backlog that a bank conflict leaves drains. The memory port takes one access
+requests every cycle and no retry waits, for remote requests and local
+yields. A local load, store or lock op holds its link until memory or the
+lock table answers, so eight links carry fewer of them. The lock partition
+accepts one op per lane per cycle while the ops spread over its banks, and
+returns up to three answers per cycle, so the backlog that a bank conflict
+leaves drains. The memory port takes one access
 per cycle, and its latency is given under Memory port.
 
 Requests that meet

@@ -203,7 +203,8 @@ checks rules 1 to 6 and 11 and the pipeline model rules 7 to 10.
    enters LOCK_WAIT, and its retry is granted.
 6. The tile does not detect a cycle of threads waiting on each other's locks.
    Such a cycle is a software deadlock and is retried forever. Every other
-   LOCK_WAIT completes.
+   LOCK_WAIT is retried until a retry finds the lock free, with no fairness
+   against a thread that relocks it.
 7. An op takes the queue bypass when the queue is empty, the write buffer is
    empty and no read is held in that cycle. When both lanes offer, lane 0's
    op takes the bypass and lane 1's op is queued behind it. The RTL also holds
