@@ -221,12 +221,13 @@ the one it retried last. It flips the slot's sequence bit, makes it PENDING,
 and sends a LOCK to the home node and local address stored with the slot's
 LOCK, through the lock partition or the network. The answer returns as a
 response to the slot. A LOCK that was answered DEFERRED can therefore end in
-FULL or ERROR as well as GRANTED, when its set has filled before the retry. A remote DENIED that arrives after the holder has
-unlocked still puts the slot in LOCK_WAIT, and its retry is granted. The tile
-does not detect threads that wait on each other's locks: such a cycle is a
-software deadlock, retried forever. A retry uses the
-unit's request path only in a cycle in which no link offers a request, or in
-one cycle of eight while it has waited.
+FULL or ERROR as well as GRANTED, when its set has filled before the retry.
+A remote DENIED that arrives after the holder has unlocked still puts the
+slot in LOCK_WAIT, and its retry is granted. The tile does not detect
+threads that wait on each other's locks: such a cycle is a software
+deadlock, retried forever. A retry uses the unit's request path only in a
+cycle in which no link offers a request, or in one cycle of eight while it
+has waited.
 
 Picker
 ~~~~~~
@@ -476,8 +477,8 @@ yields. A local load, store or lock op holds its link until memory or the
 lock table answers, so eight links carry fewer of them. The lock partition
 accepts one op per lane per cycle while the ops spread over its banks, and
 returns up to three answers per cycle, so the backlog that a bank conflict
-leaves drains. The memory port takes one access
-per cycle, and its latency is given under Memory port.
+leaves drains. The memory port takes one access per cycle, and its latency
+is given under Memory port.
 
 Requests that meet
 ------------------
@@ -491,7 +492,9 @@ response in one cycle           PENDING slot answers DEFERRED. The core is told 
 one thread slot, request and    a request to a LOCK_WAIT slot answers DEFERRED, and the retry
 retry                           goes on
 one slot, late response         taken only when PENDING with its sequence bit, else counted
-the unit's request path         round-robin over the eight links, and a retry only as above
+the unit's request path         round-robin over the eight links, and a retry only as above.
+                                A request that finds the path full is sent before any other
+                                once the path has space
 the lock lanes                  units 0 and 1 use op lane 0. Units 2 and 3 and network
                                 requests use op lane 1, round-robin. An answer leaves on the
                                 lowest free of three result lanes, whatever its op's lane
