@@ -49,9 +49,11 @@ project-checks:
 	if [ -n "$$failed" ]; then echo "project checks failed:$$failed"; exit 1; fi; \
 	echo "project checks passed"
 
-# Each project check caught on a bad input
+# Each project check caught on a bad input, flat timing's among them
 test-checks: $(foreach l,$(LEVELS),build/$(l)/place.odb) build/gmu_tile/tree.odb
-	@scripts/test_checks.sh
+	@status=0; scripts/test_checks.sh || status=1; \
+	$(MAKE) --no-print-directory test-flat-timing || status=1; \
+	exit $$status
 
 # Every level from a clean checkout to GDS, sign-off and the project checks
 signoff:

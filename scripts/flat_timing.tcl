@@ -26,9 +26,13 @@ proc need_file {path} {
   return $path
 }
 
-# Read the corner's cells, the SRAMs' typical views and every level's netlist
+# Read the corner's cells, the SRAMs' typical views and every level's
+# netlist. CELL_FLAVOURS, if set, names the only threshold flavours read, so
+# that a small test netlist loads in seconds.
 sta::set_thread_count 4
-foreach file [cell_libraries $corner] {
+set flavours ""
+if {[info exists ::env(CELL_FLAVOURS)]} { set flavours $::env(CELL_FLAVOURS) }
+foreach file [cell_libraries $corner $flavours] {
   read_liberty [need_file $file]
 }
 foreach macro {fakeregfile_128x64 fakeram_256x64} {
@@ -157,8 +161,24 @@ foreach {instance level} $partition_instances {
 }
 close $channel
 puts "flat_timing: $timed partition pins timed, $untimed with no timed path"
+puts "flat_timing: reports written to $out"
+
+# Judge the run only now, so that a failing corner still leaves every
+# report for the budget table
+set failures {}
+if {$setup_wns < 0} {
+  lappend failures [format "setup WNS %.4f ns TNS %.4f ns" $setup_wns $setup_tns]
+}
+if {$hold_wns < 0} {
+  lappend failures [format "hold WNS %.4f ns TNS %.4f ns" $hold_wns $hold_tns]
+}
 if {$timed == 0} {
-  puts "FAIL flat_timing: no partition pin was timed"
+  lappend failures "no partition pin was timed"
+}
+if {[llength $failures]} {
+  foreach failure $failures {
+    puts "FAIL flat_timing: $corner $mode $failure"
+  }
   exit 1
 }
-puts "PASS flat_timing: $corner $mode written to $out"
+puts "PASS flat_timing: $corner $mode setup and hold met"

@@ -118,6 +118,8 @@ step signoff-gmu_tile signoff_level gmu_tile $jobs &
   step scan-paths $make check-scan-paths
   # Flat timing against the partitions' budget set 2, which their SDCs
   # carry; its table replaces runs/flat_budgets_set2.rst in the checkout.
+  # The step fails on negative flat slack in any run and on any negative
+  # port margin, and the table is written in either case.
   # Without the tile's final database it fails unrun, since make would
   # otherwise build the tile's failed stages once more.
   if [ -f build/gmu_tile/final.odb ]; then
