@@ -79,13 +79,19 @@ module gmu_access
   logic [CORES*2-1:0]                link_size;
   logic [CORES*48-1:0]               link_address;
   logic [CORES*64-1:0]               link_store_data;
-  logic [CORES*3-1:0]                link_offset;
+  logic [CORES-1:0]                  link_fresh_q;
+  logic [CORES*3-1:0]                link_bits_q;
+  logic [CORES*7-1:0]                link_home_q;
+  logic [CORES*3-1:0]                link_bits;
+  logic [CORES*7-1:0]                scrambled_home;
   logic [CORES*7-1:0]                link_home;
-  logic [CORES*32-1:0]               link_local_address;
   logic [CORES*4-1:0]                link_size_offset;
   logic [CORES-1:0]                  link_error;
   logic [CORES-1:0]                  link_grant;
   logic [CORES-1:0]                  requeue;
+  logic                              turn_valid;
+  logic                              turn_retry;
+  logic [2:0]                        turn_core;
   logic [CORES-1:0]                  answer_valid;
   logic [3:0]                        answer_status;
   logic [63:0]                       answer_data;
@@ -179,25 +185,47 @@ module gmu_access
       .direct_data    (rsp_data_q)
     );
 
-    gmu_access_scrambler u_scrambler (
-      .op            (link_op[k*4 +: 4]),
-      .size          (link_size[k*2 +: 2]),
-      .address       (link_address[k*48 +: 48]),
-      .node_bits     (node_bits_q),
-      .key_mask      (key_mask_q),
-      .home          (link_home[k*7 +: 7]),
-      .local_address (link_local_address[k*32 +: 32]),
-      .size_offset   (link_size_offset[k*4 +: 4]),
-      .error         (link_error[k])
-    );
+    // Place the request with the values of its acceptance cycle. The link
+    // can wait many cycles for a grant, so the node bits and the home node
+    // are kept from the cycle after acceptance, while a later write may
+    // already be on its way to the configuration registers.
+    always_ff @(posedge clk) begin
+      if (!reset_n_q) begin
+        link_fresh_q[k] <= 1'b0;
+      end else begin
+        link_fresh_q[k] <= core_req_valid[k] & core_req_ready[k];
+      end
+    end
 
-    assign link_offset[k*3 +: 3] = link_address[k*48 +: 3];
+    always_ff @(posedge clk) begin
+      if (link_fresh_q[k]) begin
+        link_bits_q[k*3 +: 3] <= node_bits_q;
+        link_home_q[k*7 +: 7] <= scrambled_home[k*7 +: 7];
+      end
+    end
+
+    assign link_bits[k*3 +: 3] = link_fresh_q[k] ? node_bits_q : link_bits_q[k*3 +: 3];
+    assign link_home[k*7 +: 7] = link_fresh_q[k] ? scrambled_home[k*7 +: 7] : link_home_q[k*7 +: 7];
+
+    gmu_access_scrambler u_scrambler (
+      .op          (link_op[k*4 +: 4]),
+      .size        (link_size[k*2 +: 2]),
+      .address     (link_address[k*48 +: 48]),
+      .node_bits   (link_bits[k*3 +: 3]),
+      .key_mask    (key_mask_q),
+      .home        (scrambled_home[k*7 +: 7]),
+      .size_offset (link_size_offset[k*4 +: 4]),
+      .error       (link_error[k])
+    );
   end
 
   // Arbiter
   gmu_access_arbiter u_arbiter (
     .clk           (clk),
     .reset_n       (reset_n_q),
+    .turn_valid    (turn_valid),
+    .turn_retry    (turn_retry),
+    .turn_core     (turn_core),
     .link_request  (link_held),
     .retry_request (retry_request),
     .link_grant    (link_grant),
@@ -212,15 +240,18 @@ module gmu_access
     .link_grant         (link_grant),
     .link_op            (link_op),
     .link_thread        (link_thread),
-    .link_offset        (link_offset),
+    .link_bits          (link_bits),
     .link_home          (link_home),
-    .link_local_address (link_local_address),
+    .link_address       (link_address),
     .link_size_offset   (link_size_offset),
     .link_error         (link_error),
     .link_store_data    (link_store_data),
     .retry_grant        (retry_grant),
     .retry_slot         (retry_slot),
     .requeue            (requeue),
+    .turn_valid         (turn_valid),
+    .turn_retry         (turn_retry),
+    .turn_core          (turn_core),
     .answer_valid       (answer_valid),
     .answer_status      (answer_status),
     .answer_data        (answer_data),
@@ -251,6 +282,7 @@ module gmu_access
     .wait_entered  (wait_entered),
     .retry_sent    (retry_sent),
     .sent_slot     (sent_slot),
+    .turn          (turn_valid & turn_retry),
     .retry_request (retry_request),
     .retry_grant   (retry_grant),
     .retry_slot    (retry_slot)

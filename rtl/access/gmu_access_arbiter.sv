@@ -5,6 +5,9 @@ module gmu_access_arbiter
   input  logic             clk,
   input  logic             reset_n,
 
+  input  logic             turn_valid,
+  input  logic             turn_retry,
+  input  logic [2:0]       turn_core,
   input  logic [CORES-1:0] link_request,
   input  logic             retry_request,
   output logic [CORES-1:0] link_grant,
@@ -18,6 +21,7 @@ module gmu_access_arbiter
   logic [CORES-1:0] round_robin;
   logic [2:0]       waited_q;
   logic             retry_turn;
+  logic [CORES-1:0] turn_link;
 
   // Pick the first link after the last winner
   assign masked = link_request & after_last_q;
@@ -27,15 +31,19 @@ module gmu_access_arbiter
 
   // A waiting retry goes in a cycle without link requests, or after seven lost cycles
   assign retry_turn = ~|link_request | (&waited_q);
-  assign retry_grant = retry_request & retry_turn;
-  assign link_grant = retry_grant ? '0 : round_robin;
+
+  // Serve the holder of the request port's turn first, and leave the
+  // round-robin order where it was
+  assign turn_link = {CORES{turn_valid & ~turn_retry}} & (CORES'(1) << turn_core) & link_request;
+  assign retry_grant = retry_request & (turn_valid ? turn_retry : retry_turn);
+  assign link_grant = retry_grant ? '0 : (|turn_link) ? turn_link : round_robin;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       after_last_q <= '1;
       waited_q <= '0;
     end else begin
-      if (|link_grant) begin
+      if ((|link_grant) & ~(|turn_link)) begin
         after_last_q <= ~((link_grant << 1) - 1'b1);
       end
       if (retry_request & ~retry_grant) begin

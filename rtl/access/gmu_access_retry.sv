@@ -10,6 +10,7 @@ module gmu_access_retry
   input  logic             wait_entered,
   input  logic             retry_sent,
   input  logic [6:0]       sent_slot,
+  input  logic             turn,
 
   output logic             retry_request,
   input  logic             retry_grant,
@@ -70,7 +71,8 @@ module gmu_access_retry
     end
   end
 
-  // Hold off while a retry is still deciding, to avoid a second retry of the same slot
-  assign retry_request = candidate_valid_q & (elapsed_q >= backoff) & ~in_stage_q;
+  // Hold off while a retry is still deciding, to avoid a second retry of the
+  // same slot. A retry that holds the request port's turn has waited already.
+  assign retry_request = candidate_valid_q & ((elapsed_q >= backoff) | turn) & ~in_stage_q;
 
 endmodule

@@ -4,19 +4,20 @@ module gmu_access_scrambler
 (
   input  logic [3:0]                        op,
   input  logic [1:0]                        size,
+  // Address bits 5:3 go to the table with the rest of the global address
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [47:0]                       address,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [2:0]                        node_bits,
   input  logic [KEY_MASKS*GRANULE_BITS-1:0] key_mask,
 
   output logic [6:0]                        home,
-  output logic [31:0]                       local_address,
   output logic [3:0]                        size_offset,
   output logic                              error
 );
 
   logic [GRANULE_BITS-1:0] granule;
   logic [GRANULE_BITS-1:0] upper;
-  logic [GRANULE_BITS-1:0] shifted;
   logic [6:0]              low_bits;
   logic [2:0]              offset;
   logic                    known_op;
@@ -43,10 +44,13 @@ module gmu_access_scrambler
     end
   end
 
-  // Drop the node bits from the local address
-  assign shifted = granule >> node_bits;
-  assign local_address = {shifted[28:0], address[5:3]};
-  assign beyond = |shifted[GRANULE_BITS-1:29];
+  // Flag a local doubleword address beyond 32 bits
+  always_comb begin
+    beyond = 1'b0;
+    for (int i = 29; i < GRANULE_BITS; i++) begin
+      beyond |= granule[i] & (i >= 29 + int'(node_bits));
+    end
+  end
 
   // Encode size and offset as in the flit
   assign size_offset = (size == 2'd0) ? {1'b1, offset}

@@ -11,9 +11,9 @@ module gmu_access_table
   input  logic [CORES-1:0]      link_grant,
   input  logic [CORES*4-1:0]    link_op,
   input  logic [CORES*4-1:0]    link_thread,
-  input  logic [CORES*3-1:0]    link_offset,
+  input  logic [CORES*3-1:0]    link_bits,
   input  logic [CORES*7-1:0]    link_home,
-  input  logic [CORES*32-1:0]   link_local_address,
+  input  logic [CORES*48-1:0]   link_address,
   input  logic [CORES*4-1:0]    link_size_offset,
   input  logic [CORES-1:0]      link_error,
   input  logic [CORES*64-1:0]   link_store_data,
@@ -21,6 +21,9 @@ module gmu_access_table
   input  logic [6:0]            retry_slot,
 
   output logic [CORES-1:0]      requeue,
+  output logic                  turn_valid,
+  output logic                  turn_retry,
+  output logic [2:0]            turn_core,
   output logic [CORES-1:0]      answer_valid,
   output logic [3:0]            answer_status,
   output logic [63:0]           answer_data,
@@ -49,7 +52,10 @@ module gmu_access_table
   localparam logic [1:0] LOCK_WAIT = 2'd2;
   localparam logic [1:0] READY = 2'd3;
 
-  localparam int RECORD_BITS = 50;
+  localparam int RECORD_BITS = 60;
+
+  // A request that is not answered ERROR has a zero global address above bit 41
+  localparam int ADDRESS_BITS = 42;
 
   // Slot state
   logic [1:0]             state_q [SLOTS];
@@ -60,9 +66,9 @@ module gmu_access_table
   logic                   pick_valid;
   logic [6:0]             pick_slot;
   logic [3:0]             pick_op;
-  logic [2:0]             pick_offset;
+  logic [2:0]             pick_bits;
   logic [6:0]             pick_home;
-  logic [31:0]            pick_address;
+  logic [ADDRESS_BITS-1:0] pick_address;
   logic [3:0]             pick_size_offset;
   logic                   pick_error;
   logic [63:0]            pick_data;
@@ -76,9 +82,9 @@ module gmu_access_table
   logic [6:0]             stage_slot_q;
   logic [2:0]             stage_core;
   logic [3:0]             stage_op_q;
-  logic [2:0]             stage_offset_q;
+  logic [2:0]             stage_bits_q;
   logic [6:0]             stage_home_q;
-  logic [31:0]            stage_address_q;
+  logic [ADDRESS_BITS-1:0] stage_address_q;
   logic [3:0]             stage_size_offset_q;
   logic                   stage_error_q;
   logic [63:0]            stage_data_q;
@@ -91,9 +97,9 @@ module gmu_access_table
   logic [63:0]            stored_data;
   logic [3:0]             stored_op;
   logic [3:0]             stored_size_offset;
-  logic [2:0]             stored_offset;
+  logic [2:0]             stored_bits;
   logic [6:0]             stored_home;
-  logic [31:0]            stored_address;
+  logic [ADDRESS_BITS-1:0] stored_address;
 
   // Decision
   logic                   is_link;
@@ -102,6 +108,8 @@ module gmu_access_table
   logic                   same_request;
   logic                   needs_request;
   logic                   go;
+  logic                   turn_holder;
+  logic                   dropped;
   logic                   answer;
   logic [3:0]             decided_status;
   logic [63:0]            decided_data;
@@ -114,6 +122,9 @@ module gmu_access_table
   logic [2:0]             flit_op;
   logic [6:0]             request_node;
   logic [3:0]             request_size_offset;
+  logic [2:0]             placed_bits;
+  logic [ADDRESS_BITS-1:3] placed_address;
+  logic [28:0]            local_granule;
   logic [31:0]            request_address;
 
   // Response
@@ -134,7 +145,7 @@ module gmu_access_table
     pick_status = retry_grant ? status_q[retry_slot] : '0;
     // A retry picks no link, so it carries LOCK and zero store data
     pick_op = retry_grant ? OP_LOCK : '0;
-    pick_offset = '0;
+    pick_bits = '0;
     pick_home = '0;
     pick_address = '0;
     pick_size_offset = '0;
@@ -146,9 +157,9 @@ module gmu_access_table
       pick_seq |= link_grant[k] & seq_q[{3'(k), link_thread[k*4 +: 4]}];
       pick_status |= {3{link_grant[k]}} & status_q[{3'(k), link_thread[k*4 +: 4]}];
       pick_op |= {4{link_grant[k]}} & link_op[k*4 +: 4];
-      pick_offset |= {3{link_grant[k]}} & link_offset[k*3 +: 3];
+      pick_bits |= {3{link_grant[k]}} & link_bits[k*3 +: 3];
       pick_home |= {7{link_grant[k]}} & link_home[k*7 +: 7];
-      pick_address |= {32{link_grant[k]}} & link_local_address[k*32 +: 32];
+      pick_address |= {ADDRESS_BITS{link_grant[k]}} & link_address[k*48 +: ADDRESS_BITS];
       pick_size_offset |= {4{link_grant[k]}} & link_size_offset[k*4 +: 4];
       pick_error |= link_grant[k] & link_error[k];
       pick_data |= {64{link_grant[k]}} & link_store_data[k*64 +: 64];
@@ -170,7 +181,7 @@ module gmu_access_table
     if (pick_valid) begin
       stage_slot_q <= pick_slot;
       stage_op_q <= pick_op;
-      stage_offset_q <= pick_offset;
+      stage_bits_q <= pick_bits;
       stage_home_q <= pick_home;
       stage_address_q <= pick_address;
       stage_size_offset_q <= pick_size_offset;
@@ -190,7 +201,7 @@ module gmu_access_table
     .read_data     (stored),
     .write_enable  (store & go),
     .write_address (stage_slot_q),
-    .write_data    ({stage_op_q, stage_size_offset_q, stage_offset_q, stage_home_q, stage_address_q})
+    .write_data    ({stage_op_q, stage_size_offset_q, stage_bits_q, stage_home_q, stage_address_q})
   );
 
   gmu_regfile #(.WIDTH(64)) u_data_sram (
@@ -203,11 +214,11 @@ module gmu_access_table
     .write_data    (response_data)
   );
 
-  assign stored_op = stored[49:46];
-  assign stored_size_offset = stored[45:42];
-  assign stored_offset = stored[41:39];
-  assign stored_home = stored[38:32];
-  assign stored_address = stored[31:0];
+  assign stored_op = stored[59:56];
+  assign stored_size_offset = stored[55:52];
+  assign stored_bits = stored[51:49];
+  assign stored_home = stored[48:42];
+  assign stored_address = stored[41:0];
 
   // Decide
   assign stage_core = stage_slot_q[6:4];
@@ -215,10 +226,10 @@ module gmu_access_table
   assign is_retry = stage_valid_q & stage_retry_q;
   assign lock_op = stage_op_q == OP_LOCK || stage_op_q == OP_TRYLOCK || stage_op_q == OP_UNLOCK;
 
-  // A YIELD stores its op alone, so a reissued YIELD same_request whatever its address
+  // Compare global addresses, which a change of the configuration values
+  // leaves alone. A reissued YIELD matches whatever its address.
   assign same_request = stored_op == stage_op_q
-                   && (stored_op == OP_YIELD
-                       || {stored_home, stored_address, stored_offset} == {stage_home_q, stage_address_q, stage_offset_q});
+                   && (stored_op == OP_YIELD || stored_address == stage_address_q);
 
   always_comb begin
     needs_request = 1'b0;
@@ -283,12 +294,35 @@ module gmu_access_table
     end
   end
 
-  // Drop a decision that finds the request port full, so that its link asks again
-  assign go = ~needs_request | request_space;
+  // Drop a decision that finds the request port full, so that its link
+  // asks again. The first one dropped for want of space takes the turn,
+  // and no other decision may send a request until it has gone. Without
+  // the turn, a link whose decisions keep landing on full cycles would
+  // wait for ever while the port has space every other cycle.
+  assign turn_holder = turn_valid & (stage_retry_q ? turn_retry : ~turn_retry & turn_core == stage_core);
+  assign go = ~needs_request | (request_space & (~turn_valid | turn_holder));
+  assign dropped = needs_request & ~go;
 
   always_comb begin
     for (int k = 0; k < CORES; k++) begin
-      requeue[k] = is_link & ~go & (stage_core == 3'(k));
+      requeue[k] = is_link & dropped & (stage_core == 3'(k));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      turn_valid <= 1'b0;
+    end else if (stage_valid_q & turn_holder & go) begin
+      turn_valid <= 1'b0;
+    end else if (dropped & ~turn_valid) begin
+      turn_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (dropped & ~turn_valid) begin
+      turn_retry <= stage_retry_q;
+      turn_core <= stage_core;
     end
   end
 
@@ -303,9 +337,15 @@ module gmu_access_table
     endcase
   end
 
+  // Send a retry to the home node and local address of its stored LOCK
   assign request_node = stage_retry_q ? stored_home : stage_home_q;
   assign request_size_offset = stage_retry_q ? stored_size_offset : stage_size_offset_q;
-  assign request_address = stage_retry_q ? stored_address : stage_address_q;
+  assign placed_bits = stage_retry_q ? stored_bits : stage_bits_q;
+  assign placed_address = stage_retry_q ? stored_address[ADDRESS_BITS-1:3] : stage_address_q[ADDRESS_BITS-1:3];
+
+  // Drop the node bits from the local doubleword address
+  assign local_granule = 29'(placed_address[ADDRESS_BITS-1:6] >> placed_bits);
+  assign request_address = {local_granule[28:0], placed_address[5:3]};
   assign request_push = needs_request & go;
   assign request_entry = {destination,
                           flit_op,
