@@ -36,6 +36,18 @@ place_macro -macro_name [[lindex $regfiles 1] getName] -orientation R0 -location
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x $macro_keepout -halo_width_y $macro_keepout
 
+# Hold the north-east corner to 55% cells. Link 7's pins end at the die's
+# corner, so its wires cannot spread east, and 93 of the 94 edges left
+# overflowed after repair lay in this 11 x 9 um corner, where the placer
+# had put cells at 75% (run A17).
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set corner_box [list [expr {$die_width - 12.4}] [expr {$die_height - $margin_y - 9.2}] \
+  [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]]
+set corner_hold [odb::dbBlockage_create $block {*}[lmap value $corner_box {expr {round($value * $dbu)}}]]
+$corner_hold setMaxDensity 55.0
+puts [format "floorplan: north-east corner from (%.2f, %.2f) to (%.2f, %.2f) um held to 55%% cells" {*}$corner_box]
+
 # Core links along the outer (north) edge, one band per core in core order
 set edge_from 1.0
 set edge_to [expr {$die_width - 1.0}]

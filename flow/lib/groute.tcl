@@ -15,12 +15,19 @@ dict for {layer adjustment} $route_layer_adjustments {
 # The router gives that range to every clock net that clocks no register.
 if {[info exists clock_trunk_layers]} { set_routing_layers -clock $clock_trunk_layers }
 
+# Start each congestion report empty. The router writes none when nothing
+# overflows, and an earlier route's report was counted again (run A19).
+proc empty_report {path} {
+  close [open $path w]
+}
+
 # Route, then time on the routes. A level can bound the router's extra
 # iterations and carry what overflow is left into detailed routing.
 set congestion_iterations 50
 if {[info exists route_congestion_iterations]} { set congestion_iterations $route_congestion_iterations }
 set congestion_options {}
 if {[info exists route_allow_congestion] && $route_allow_congestion} { lappend congestion_options -allow_congestion }
+empty_report $out/congestion.rpt
 with_partitions_as_cells {
   global_route -congestion_report_file $out/congestion.rpt -congestion_iterations $congestion_iterations \
     {*}$congestion_options -verbose
@@ -114,6 +121,7 @@ for {set round 1} {$round <= $route_repair_rounds} {incr round} {
     if {$changed_only} { set status [lock_unchanged $before] }
     detailed_placement {*}$legalize_options
     if {$changed_only} { restore_status $status }
+    empty_report $out/congestion_repaired.rpt
     with_partitions_as_cells {
       global_route -congestion_report_file $out/congestion_repaired.rpt -congestion_iterations $congestion_iterations -allow_congestion
     }
@@ -128,6 +136,7 @@ for {set round 1} {$round <= $route_repair_rounds} {incr round} {
     if {$changed_only} { set status [lock_unchanged $before] }
     detailed_placement {*}$legalize_options
     if {$changed_only} { restore_status $status }
+    empty_report $out/congestion_repaired.rpt
     with_partitions_as_cells { global_route -end_incremental -congestion_report_file $out/congestion_repaired.rpt }
   }
   estimate_parasitics -global_routing
