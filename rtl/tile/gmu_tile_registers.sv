@@ -53,7 +53,9 @@ module gmu_tile_registers
 
   logic [31:0] config_word [64];
   logic        write_ready;
+  logic        write_handshake;
   logic        read_ready;
+  logic        read_handshake;
   logic [5:0]  write_index;
   logic        write_error;
   logic        write_enable;
@@ -65,14 +67,16 @@ module gmu_tile_registers
   logic [31:0] read_value;
 
   // Take a write when AW and W are both valid. Ready rises for one cycle
-  // after both are seen, and the valids are held until then.
+  // after both are seen. A master in reset can drop its valids in that
+  // cycle, so nothing is committed or answered without the handshake, and
+  // the ready falls again either way.
   always_ff @(posedge clk_reg) begin
     if (!port_rst_n) begin
       write_ready <= 1'b0;
       regs_bvalid <= 1'b0;
     end else begin
       write_ready <= ~write_ready & regs_awvalid & regs_wvalid & ~regs_bvalid;
-      if (write_ready) begin
+      if (write_handshake) begin
         regs_bvalid <= 1'b1;
       end else if (regs_bready) begin
         regs_bvalid <= 1'b0;
@@ -82,14 +86,15 @@ module gmu_tile_registers
 
   assign regs_awready = write_ready;
   assign regs_wready = write_ready;
+  assign write_handshake = write_ready & regs_awvalid & regs_wvalid;
 
   // Decode the write address
   assign write_index = regs_awaddr[7:2];
   assign write_error = (regs_awaddr[1:0] != 2'b00) | (write_index > INDEX_LAST);
-  assign write_enable = write_ready & ~write_error;
+  assign write_enable = write_handshake & ~write_error;
 
   always_ff @(posedge clk_reg) begin
-    if (write_ready) begin
+    if (write_handshake) begin
       regs_bresp <= write_error ? RESP_SLVERR : RESP_OKAY;
     end
   end
@@ -156,14 +161,15 @@ module gmu_tile_registers
     .key_mask     (key_mask)
   );
 
-  // Take a read, one cycle after the address is seen
+  // Take a read on its handshake, with the ready one cycle after the address
+  // is seen
   always_ff @(posedge clk_reg) begin
     if (!port_rst_n) begin
       read_ready <= 1'b0;
       regs_rvalid <= 1'b0;
     end else begin
       read_ready <= ~read_ready & regs_arvalid & ~regs_rvalid;
-      if (read_ready) begin
+      if (read_handshake) begin
         regs_rvalid <= 1'b1;
       end else if (regs_rready) begin
         regs_rvalid <= 1'b0;
@@ -172,6 +178,7 @@ module gmu_tile_registers
   end
 
   assign regs_arready = read_ready;
+  assign read_handshake = read_ready & regs_arvalid;
 
   // Decode the read address. DROP_COUNT is launched on clk and the path is
   // timed, because clk_reg is clk divided by two with aligned edges.
@@ -189,7 +196,7 @@ module gmu_tile_registers
   end
 
   always_ff @(posedge clk_reg) begin
-    if (read_ready) begin
+    if (read_handshake) begin
       regs_rdata <= read_value;
       regs_rresp <= read_error ? RESP_SLVERR : RESP_OKAY;
     end

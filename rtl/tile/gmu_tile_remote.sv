@@ -78,6 +78,15 @@ module gmu_tile_remote
   logic                  pick_valid;
   logic [ENTRIES-1:0]    done_left;
   logic [ENTRIES-1:0]    read_select;
+  logic [ENTRIES-1:0]    select_above;
+  logic [ENTRIES-1:0]    after_last;
+  logic [ENTRIES-1:0]    pick_stay;
+  logic [ENTRIES-1:0]    pick_next;
+  logic                  last_completion;
+  logic                  last_done;
+  logic                  error_waiting;
+  logic                  error_first;
+  logic                  capture;
   logic                  load_completion;
   logic                  load_done;
   logic                  load_bad;
@@ -88,6 +97,22 @@ module gmu_tile_remote
   response_body_t        response_raw;
   logic [1:0]            response_size;
   logic [2:0]            response_offset;
+
+  // Lowest set bit within the mask, or the lowest of all when none is
+  function automatic logic [ENTRIES-1:0] first_after(input logic [ENTRIES-1:0] bits,
+                                                     input logic [ENTRIES-1:0] mask);
+    return ((bits & mask) != '0) ? lowest_one(bits & mask) : lowest_one(bits);
+  endfunction
+
+  // Bits above the set bit of a one-hot vector
+  function automatic logic [ENTRIES-1:0] bits_above(input logic [ENTRIES-1:0] one_hot);
+    logic [ENTRIES-1:0] seen;
+    seen = one_hot;
+    for (int step = 1; step < ENTRIES; step = step * 2) begin
+      seen = seen | (seen << step);
+    end
+    return seen << 1;
+  endfunction
 
   // Take the lowest free entry
   assign free_one_hot = lowest_one(~busy);
@@ -101,36 +126,64 @@ module gmu_tile_remote
   assign lock_free = ~lock_valid | lock_taken;
   assign response_free = ~response_valid | response_taken;
 
-  // Serve completions first, then lock answers, then bad requests. A bad
-  // request is answered straight from the buffer head and keeps no entry, but
-  // it still waits while every entry is taken.
-  assign load_completion = arrival_valid & response_free;
-  assign load_done = ~arrival_valid & pick_valid & response_free;
-  assign load_bad = ~arrival_valid & ~pick_valid & response_free & request_valid & request_bad & any_free;
+  // Serve completions, lock answers and bad requests in turn, in that order
+  // from the one after the last kind loaded, skipping a kind that has none
+  // waiting. A bad request is answered straight from the buffer head and
+  // keeps no entry, but it still waits while every entry is taken.
+  assign error_waiting = request_valid & request_bad & any_free;
+  assign error_first = error_waiting & (last_done | last_completion & arrival_valid);
+
+  assign load_completion = arrival_valid & response_free & ~error_first;
+  assign load_done = ~arrival_valid & pick_valid & response_free & ~error_first;
+  assign load_bad = error_waiting & response_free & (error_first | ~arrival_valid & ~pick_valid);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_completion <= 1'b0;
+      last_done <= 1'b0;
+    end else if (load_completion || load_done || load_bad) begin
+      last_completion <= load_completion;
+      last_done <= load_done;
+    end
+  end
 
   // Register the entry to answer a cycle ahead as a one-hot select, so that
   // each entry's return address is gated by a register beside it. A memory
   // completion comes from the far side of the lock partition, and only its
   // entry number is taken on arrival. Its status and data stay in the AXI4
-  // master's register until the flit is loaded, which pops it.
-  assign arrival_next = arrival_valid ? ~load_completion : completion_valid;
+  // master's register until the flit is loaded, which pops it. After a
+  // completion, the next one is taken only with or after a waiting lock
+  // answer.
+  assign capture = ~arrival_valid & completion_valid & (~last_completion | ~pick_valid | load_done);
+  assign arrival_next = arrival_valid ? ~load_completion : capture;
   assign done_left = done & ~({ENTRIES{load_done}} & read_select);
+
+  // Pick lock answers round-robin, from the entry after the one last loaded.
+  // Both picks are formed ahead, so that the response credit only chooses
+  // between them.
+  assign select_above = bits_above(read_select);
+  assign pick_stay = first_after(done, after_last);
+  assign pick_next = first_after(done & ~read_select, select_above);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       arrival_valid <= 1'b0;
       pick_valid <= 1'b0;
+      after_last <= '1;
     end else begin
       arrival_valid <= arrival_next;
       pick_valid <= (done_left != '0);
+      if (load_done) begin
+        after_last <= select_above;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!arrival_valid && completion_valid) begin
+    if (capture) begin
       read_select <= ENTRIES'(1) << completion.entry;
     end else if (!arrival_valid || load_completion) begin
-      read_select <= lowest_one(done_left);
+      read_select <= load_done ? pick_next : pick_stay;
     end
   end
 
