@@ -774,8 +774,10 @@ every run at 8 banks.
    * - ``+test=reset_regs``
      - ``regs_rst_n`` alone in mid-traffic with register accesses around it,
        an access in the first cycle after the reset ends, and key mask writes
-       that meet the reset's assertion, after which all four units must place
-       an address that the write moves at one node
+       that meet the reset's assertion while the master, reset with it, drops
+       its valids and drives another payload, after which every other
+       register must be unchanged and all four units must place an address
+       that the write moves at one node
    * - ``+test=limits``
      - zero credits, the whole thread table PENDING, every remote transaction
        entry taken, retries under load, long backpressure, and a stream of

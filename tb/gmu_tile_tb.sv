@@ -1082,10 +1082,27 @@ module gmu_tile_tb;
   logic [1:0]   b_resp_last;
   logic [33:0]  r_last;
   longint       reg_cycle;
+  bit           regs_master_resets;
+  bit           write_just_dropped;
+  int           drops_meeting_ready;
+
+  // A writable register other than addr, for a channel whose valid is low
+  function automatic logic [7:0] other_register(logic [7:0] addr, logic [5:0] pick);
+    int index;
+    index = int'(pick) % (int'(REG_LAST) / 4 + 1);
+    if (8'(4 * index) == REG_DROP_COUNT) index++;
+    if (8'(4 * index) == addr) index++;
+    if (8'(4 * index) == REG_DROP_COUNT) index++;
+    return 8'(4 * (index % (int'(REG_LAST) / 4 + 1)));
+  endfunction
 
   function automatic void registers_edge(int low, int high);
     logic [31:0] want;
+    logic [63:0] idle;
+    logic [31:0] idle_data;
+    logic [3:0]  idle_strb;
     bit          live;
+    bit          w_up;
     live = low == 0 && high >= 3;
     reg_cycle++;
 
@@ -1159,24 +1176,50 @@ module gmu_tile_tb;
       end
     end
 
-    // Start the next transactions, whose offers stay up through a reset
-    if (write_state == 0 && write_queue.size() != 0) begin
-      write_current = write_queue[0];
-      void'(write_queue.pop_front());
-      write_state = 1;
+    // Count writes dropped in a cycle in which the slave was ready
+    if (write_just_dropped && regs_awready && regs_wready) drops_meeting_ready++;
+    write_just_dropped = 1'b0;
+
+    // Drop the offers while the master is reset with regs_rst_n, when the run asks for it. Otherwise the
+    // offers stay up through a reset.
+    if (regs_master_resets && !regs_rst_n) begin
+      if (write_state == 1) begin
+        write_state = 0;
+        register_ops_dropped++;
+        write_just_dropped = 1'b1;
+      end
+      if (read_state == 1) begin
+        read_state = 0;
+        register_ops_dropped++;
+      end
+    end else begin
+      // Start the next transactions
+      if (write_state == 0 && write_queue.size() != 0) begin
+        write_current = write_queue[0];
+        void'(write_queue.pop_front());
+        write_state = 1;
+      end
+      if (read_state == 0 && read_queue.size() != 0) begin
+        read_current = read_queue[0];
+        void'(read_queue.pop_front());
+        read_state = 1;
+      end
     end
-    if (read_state == 0 && read_queue.size() != 0) begin
-      read_current = read_queue[0];
-      void'(read_queue.pop_front());
-      read_state = 1;
-    end
+
+    // Drive another address, data and strobes on a channel whose valid is low, as an AXI4 master may
+    idle = hash64(64'(reg_cycle) ^ 64'h6c8e_9cf5_7093_2b4d);
+    idle_data = idle[63:32];
+    if (idle_data == write_current.data) idle_data = ~idle_data;
+    idle_strb = {idle[15:13], 1'b1};
+    if (idle_strb == write_current.strb) idle_strb ^= 4'b0010;
+    w_up = write_state == 1 && !(write_current.aw_early && !regs_awvalid);
     regs_awvalid <= write_state == 1;
-    regs_awaddr <= write_current.addr;
-    regs_wvalid <= write_state == 1 && !(write_current.aw_early && !regs_awvalid);
-    regs_wdata <= write_current.data;
-    regs_wstrb <= write_current.strb;
+    regs_awaddr <= write_state == 1 ? write_current.addr : other_register(write_current.addr, idle[5:0]);
+    regs_wvalid <= w_up;
+    regs_wdata <= w_up ? write_current.data : idle_data;
+    regs_wstrb <= w_up ? write_current.strb : idle_strb;
     regs_arvalid <= read_state == 1;
-    regs_araddr <= read_current.addr;
+    regs_araddr <= read_state == 1 ? read_current.addr : other_register(read_current.addr, idle[11:6]);
     regs_bready <= !regs_ready_stall;
     regs_rready <= !regs_ready_stall;
   endfunction
@@ -1452,6 +1495,9 @@ module gmu_tile_tb;
     writes_done = 0;
     reads_done = 0;
     register_ops_dropped = 0;
+    regs_master_resets = 1'b0;
+    write_just_dropped = 1'b0;
+    drops_meeting_ready = 0;
     write_response_at = 0;
     regs_bvalid_seen = 1'b0;
     regs_ready_stall = 1'b0;

@@ -451,9 +451,11 @@
     writes_meeting_reset();
   endtask
 
-  // Key mask writes offered 0 to 11 cycles before regs_rst_n is asserted. Each one that the reset drops is taken
-  // by both configuration copies or by neither: a read of the register tells the model which, and then every
-  // unit must place an address that the write moves at the same node as the model.
+  // Key mask writes offered 0 to 11 cycles before regs_rst_n is asserted, once in each phase of clk_reg. The
+  // register master is reset with the pin, so it drops an offer that has not been taken and drives another
+  // address, data and strobes while its valids are low. Each write that the reset drops is taken by both
+  // configuration copies or by neither: a read of the register tells the model which, every other register must
+  // keep its value, and then every unit must place an address that the write moves at the same node as the model.
   task automatic writes_meeting_reset();
     config_t     previous;
     config_t     after;
@@ -465,11 +467,14 @@
     int          dropped_before;
     int          taken;
     int          lost;
+    int          offset;
     longint      start;
     taken = 0;
     lost = 0;
     progress("register writes that meet the assertion of regs_rst_n");
-    for (int offset = 0; offset < 12; offset++) begin
+    regs_master_resets = 1'b1;
+    for (int attempt = 0; attempt < 24; attempt++) begin
+      offset = attempt % 12;
       addr = 8'(REG_KEY_MASK + 8 * (offset % 2));
       value = stim.random32();
       previous = ref_model.cfg;
@@ -478,6 +483,8 @@
       others.push_back(after);
       check_addr = address_apart(stim.other_node(), previous, others, "write meeting regs_rst_n");
       dropped_before = register_ops_dropped;
+      @(posedge clk_reg);
+      step(1 + attempt / 12);
       write_queue.push_back('{write: 1'b1, addr: addr, data: value, strb: 4'hf, aw_early: 1'b0, check: 1'b1});
       step(offset);
       regs_rst_n = 1'b0;
@@ -504,6 +511,7 @@
         fail($sformatf("register %h reads %h after a write of %h, expected %h", addr, read_back, value,
                        ref_model.reg_value(addr)));
       end
+      check_registers();
       step(CONFIG_SETTLE_CYCLES);
       for (int u = 0; u < UNITS; u++) begin
         push(u * CORES_PER_UNIT + 5, 11, stim.run(stim.make_request(OP_LOAD, 11, 3, check_addr, 0)));
@@ -511,8 +519,10 @@
       wait_cores(1000);
       count("home checked after a write meeting regs_rst_n");
     end
+    regs_master_resets = 1'b0;
     progress($sformatf("%0d writes met the reset: %0d taken, %0d not taken, every unit agreeing", taken + lost, taken,
                        lost));
+    progress($sformatf("%0d offers dropped while the slave was ready", drops_meeting_ready));
     if (taken + lost == 0) fail("no register write met the assertion of regs_rst_n");
     wait_until_idle("writes meeting regs_rst_n", 2000);
     check_registers();

@@ -51,6 +51,12 @@ module registers_tb;
   int copy_mismatches = 0;
   bit config_reset_seen = 1'b0;
   int write_handshakes = 0;
+  int read_handshakes = 0;
+  bit watch_responses = 1'b0;
+  int write_handshakes_base = 0;
+  int read_handshakes_base = 0;
+  int stray_write_responses = 0;
+  int stray_read_responses = 0;
 
   localparam int LAST_INDEX = 4 + 2 * KEY_MASKS - 1;
 
@@ -259,10 +265,19 @@ module registers_tb;
     endcase
   endfunction
 
-  // Count write handshakes as the master sees them
+  // Count handshakes as the master sees them, and responses to none
   always @(posedge clk_reg) begin
+    if (watch_responses && regs_bvalid && write_handshakes == write_handshakes_base) begin
+      stray_write_responses++;
+    end
+    if (watch_responses && regs_rvalid && read_handshakes == read_handshakes_base) begin
+      stray_read_responses++;
+    end
     if (regs_awvalid && regs_awready && regs_wvalid && regs_wready) begin
       write_handshakes++;
+    end
+    if (regs_arvalid && regs_arready) begin
+      read_handshakes++;
     end
   end
 
@@ -327,6 +342,197 @@ module registers_tb;
     end
     check(dropped_writes > 0 && (main_reset || unanswered_writes > 0),
           "the sweep met the write before and at its handshake");
+  endtask
+
+  function automatic logic [31:0] reset_word(input int index);
+    return index == 2 ? 32'd16 : 32'd0;
+  endfunction
+
+  // Another mapped offset, for the bus while a valid is low
+  function automatic logic [7:0] other_offset(input logic [7:0] addr);
+    logic [7:0] offset;
+    do begin
+      offset = 8'(4 * $urandom_range(LAST_INDEX));
+    end while (offset == addr);
+    return offset;
+  endfunction
+
+  function automatic logic [3:0] other_strobe(input logic [3:0] strobe);
+    logic [3:0] other;
+    do begin
+      other = 4'($urandom_range(15, 1));
+    end while (other == strobe);
+    return other;
+  endfunction
+
+  task automatic fill_registers();
+    logic [1:0] resp;
+    for (int index = 0; index <= LAST_INDEX; index++) begin
+      if (index != 3) write(8'(4 * index), $urandom, 4'hf, resp);
+    end
+  endtask
+
+  // Offer a write, a read or both, and assert a reset pin a few cycles later. The master is held in reset
+  // with it, so from that cycle it drives its valids low and another address, data and strobes, while the
+  // slave's ready may still be high. No transfer takes place without a handshake.
+  task automatic sweep_offers_dropped_by_reset(input int trials);
+    localparam int SHOWN = 6;
+    logic [31:0] earlier [LAST_INDEX + 1];
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] expected;
+    logic [31:0] data;
+    logic [7:0]  addr;
+    logic [7:0]  read_addr;
+    logic [3:0]  strobe;
+    int          target;
+    int          kind;
+    int          lead;
+    int          hold;
+    bit          main_reset;
+    bit          offer_write;
+    bit          offer_read;
+    bit          in_reset;
+    bit          write_taken;
+    bit          read_taken;
+    bit          bad;
+    int          shown = 0;
+    int          changed_trials = 0;
+    int          stray_trials = 0;
+    int          met = 0;
+    int          taken_count = 0;
+    int          kept_count = 0;
+    int          dropped_while_ready = 0;
+    logic [1:0]  resp;
+    string       text;
+    string       pin;
+
+    fill_registers();
+    for (int trial = 0; trial < trials; trial++) begin
+      // Pick the offers, the reset pin and its timing
+      kind = $urandom_range(2);
+      offer_write = kind != 1;
+      offer_read = kind != 0;
+      main_reset = $urandom_range(7) == 0;
+      pin = main_reset ? "rst_n" : "regs_rst_n";
+      lead = $urandom_range(3, 0);
+      hold = $urandom_range(6, 3);
+      target = $urandom_range(LAST_INDEX);
+      addr = 8'(4 * target);
+      if ($urandom_range(9) == 0) begin
+        addr = $urandom_range(1) ? addr | 8'($urandom_range(3, 1)) : 8'(8'h48 + 4 * $urandom_range(13));
+      end
+      data = $urandom;
+      strobe = 4'($urandom_range(15, 1));
+      read_addr = 8'(4 * $urandom_range(LAST_INDEX));
+      for (int index = 0; index <= LAST_INDEX; index++) earlier[index] = west_word(index);
+      old_value = earlier[target];
+      new_value = old_value;
+      for (int byte_lane = 0; byte_lane < 4; byte_lane++) begin
+        if (strobe[byte_lane]) new_value[8*byte_lane +: 8] = data[8*byte_lane +: 8];
+      end
+      new_value &= used_bits(target);
+      if (addr != 8'(4 * target)) new_value = old_value;
+
+      // Offer, then reset the port with the master
+      write_handshakes_base = write_handshakes;
+      read_handshakes_base = read_handshakes;
+      stray_write_responses = 0;
+      stray_read_responses = 0;
+      watch_responses = 1'b1;
+      regs_bready = 1'b1;
+      regs_rready = 1'b1;
+      in_reset = 1'b0;
+      for (int step = 0; step <= lead + hold + 6; step++) begin
+        @(negedge clk_reg);
+        if (step == 0) begin
+          regs_awvalid = offer_write;
+          regs_wvalid = offer_write;
+          regs_awaddr = addr;
+          regs_wdata = data;
+          regs_wstrb = strobe;
+          regs_arvalid = offer_read;
+          regs_araddr = read_addr;
+        end
+        if (step == lead + 1) begin
+          if (main_reset) rst_n = 1'b0;
+          else regs_rst_n = 1'b0;
+          in_reset = 1'b1;
+          if (regs_awvalid && regs_awready) dropped_while_ready++;
+        end
+        if (step == lead + 1 + hold) begin
+          rst_n = 1'b1;
+          regs_rst_n = 1'b1;
+          in_reset = 1'b0;
+        end
+        if (in_reset || write_handshakes != write_handshakes_base) begin
+          regs_awvalid = 1'b0;
+          regs_wvalid = 1'b0;
+        end
+        if (in_reset || read_handshakes != read_handshakes_base) regs_arvalid = 1'b0;
+        if (!regs_awvalid) begin
+          regs_awaddr = other_offset(addr);
+          regs_wdata = $urandom;
+          if (regs_wdata == data) regs_wdata = ~data;
+          regs_wstrb = other_strobe(strobe);
+        end
+        if (!regs_arvalid) regs_araddr = other_offset(read_addr);
+      end
+      write_taken = write_handshakes != write_handshakes_base;
+      read_taken = read_handshakes != read_handshakes_base;
+      watch_responses = 1'b0;
+      regs_bready = 1'b0;
+      regs_rready = 1'b0;
+      register_cycles(2);
+
+      // Every register but the addressed one is unchanged, and the addressed one is old or new
+      bad = 1'b0;
+      text = "";
+      for (int index = 0; index <= LAST_INDEX; index++) begin
+        if (main_reset) begin
+          expected = reset_word(index);
+        end else begin
+          expected = earlier[index];
+          if (offer_write && index == target && write_taken) expected = new_value;
+        end
+        if (!main_reset && offer_write && index == target && !write_taken &&
+            (west_word(index) == old_value || west_word(index) == new_value)) begin
+          continue;
+        end
+        if (west_word(index) != expected || east_word(index) != expected) begin
+          bad = 1'b1;
+          text = {text, $sformatf(" word 0x%02h was 0x%08h, now 0x%08h west and 0x%08h east;", 4 * index,
+                                  earlier[index], west_word(index), east_word(index))};
+        end
+      end
+      if (!main_reset && offer_write && !write_taken && addr == 8'(4 * target) && new_value != old_value) begin
+        met++;
+        if (west_word(target) == new_value) taken_count++;
+        else kept_count++;
+      end
+      if (bad) changed_trials++;
+      if (stray_write_responses != 0 || stray_read_responses != 0) stray_trials++;
+      if ((bad || stray_write_responses != 0 || stray_read_responses != 0) && shown < SHOWN) begin
+        shown++;
+        $display("FAIL trial %0d: %s%s, %s %0d cycles after the offer: handshakes write %0d read %0d, %0d B and %0d R%s;%s",
+                 trial, offer_write ? $sformatf("write of 0x%08h strobe %b to 0x%02h", data, strobe, addr) : "no write",
+                 offer_read ? $sformatf(", read of 0x%02h", read_addr) : "", pin, lead + 1, write_taken, read_taken,
+                 stray_write_responses, stray_read_responses, " without one", text);
+      end
+
+      // The port answers again, and the bus reads what the copies hold
+      if (offer_write && addr == 8'(4 * target) && target != 3) begin
+        expect_read(addr, west_word(target), "addressed register read back after the reset");
+      end
+      if (main_reset) fill_registers();
+    end
+    $display("  %0d trials: %0d changed a register they did not address, %0d answered a transfer never made",
+             trials, changed_trials, stray_trials);
+    $display("  %0d write offers dropped while the slave was ready", dropped_while_ready);
+    $display("  %0d dropped writes that would change their register: %0d taken, %0d not", met, taken_count, kept_count);
+    check(changed_trials == 0, "offers dropped by a reset change no other register");
+    check(stray_trials == 0, "offers dropped by a reset get no response");
+    check(met > 0, "the sweep dropped writes before their handshake");
   endtask
 
   // Count edges of clk_reg from a reset pin change to a change of an output
@@ -521,6 +727,9 @@ module registers_tb;
 
     $display("registers_tb: writes meeting rst_n");
     sweep_reset_against_write(1'b1);
+
+    $display("registers_tb: offers dropped by the master's reset, another payload on the bus");
+    sweep_offers_dropped_by_reset(400);
 
     check(copy_cycles > 1000 && copy_mismatches == 0, "copies equal between every pair of clk_reg edges");
     $display("registers_tb: copies compared over %0d clk_reg cycles, %0d differed", copy_cycles, copy_mismatches);
