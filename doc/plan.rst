@@ -763,8 +763,11 @@ every run at 8 banks.
        retries, denials and yields
    * - ``+test=remote``
      - remote stores of every size at every offset, an address beyond a
-       node's 32 GiB, reissues while PENDING, mismatched reissues, and remote
-       lock denials with a count of responses per request
+       node's 32 GiB, reissues while PENDING, mismatched reissues, remote
+       lock denials with a count of responses per request, and 24 remote
+       requesters on one lock set beside every core, with credits returned
+       after random delays, in which every request flit must get exactly one
+       response flit within a bound
    * - ``+test=errors``
      - every ERROR outcome of the interface specification
    * - ``+test=reset_core``

@@ -548,6 +548,10 @@ module gmu_tile_tb;
   flit_t      remote_current [REMOTE_THREADS];
   longint     remote_next_at [REMOTE_THREADS];
   int         remote_answers [REMOTE_THREADS];
+  int         remote_issued [REMOTE_THREADS];
+  int         remote_retry_gap;
+  longint     remote_denials;
+  bit         remote_trylock_unlocks;
   int         remote_flag_on_delivery [REMOTE_THREADS];
   logic [2:0] remote_last_status [REMOTE_THREADS];
   fifo_c #(remote_op_t) remote_program [REMOTE_THREADS];
@@ -606,6 +610,7 @@ module gmu_tile_tb;
       item.f.tag_seq = remote_seq[i];
       remote_current[i] = item.f;
       remote_busy[i] = 1'b1;
+      remote_issued[i]++;
       schedule(VC_REQ, item.f, cycle + item.delay);
     end
   endfunction
@@ -620,6 +625,7 @@ module gmu_tile_tb;
   // A flit the tile sent this cycle
   function automatic void tile_flit(bit vc, flit_t f);
     flit_t  answer;
+    flit_t  unlock;
     int     i;
     int     s;
     longint due;
@@ -646,8 +652,14 @@ module gmu_tile_tb;
       remote_last_status[i] = f.op;
       remote_next_at[i] = cycle + 2;
       if (f.op == FST_DENIED && remote_current[i].op == FOP_LOCK) begin
+        remote_denials++;
         remote_program[i].push_front('{f: remote_current[i], fixed_dst: 1'b0, delay: 0});
-        remote_next_at[i] = cycle + 24;
+        remote_next_at[i] = cycle + longint'(remote_retry_gap);
+      end
+      if (remote_trylock_unlocks && f.op == FST_GRANTED && remote_current[i].op == FOP_TRYLOCK) begin
+        unlock = remote_current[i];
+        unlock.op = FOP_UNLOCK;
+        remote_program[i].push_front('{f: unlock, fixed_dst: 1'b0, delay: 0});
       end
     end
   endfunction
@@ -1444,6 +1456,9 @@ module gmu_tile_tb;
     latency_max = 30;
     retry_flits = 0;
     retry_gap_limit = 0;
+    remote_retry_gap = 24;
+    remote_denials = 0;
+    remote_trylock_unlocks = 1'b0;
     for (int s = 0; s < SLOTS; s++) last_retry_at[s] = 0;
     ref_model.inbound_age_limit = 0;
     rx_turn = 0;
@@ -1458,6 +1473,7 @@ module gmu_tile_tb;
       remote_seq[i] = 1'b0;
       remote_next_at[i] = 0;
       remote_answers[i] = 0;
+      remote_issued[i] = 0;
       remote_flag_on_delivery[i] = -1;
       remote_node[i] = 7'(i + 1);
     end

@@ -1528,9 +1528,16 @@
     // An address beyond a node's 32 GiB answers ERROR at once and sends nothing
     progress("remote address beyond 32 GiB");
     push(4, 0, stim.once(stim.make_request(OP_LOAD, 0, 3, stim.address_at(node, 64'h8_0000_0000), 0), ST_ERROR));
-    push(4, 0, stim.once(stim.make_request(OP_STORE, 0, 3, stim.address_at(node, 64'h7_ffff_fff8), 1), ST_DEFERRED));
+    req = stim.make_request(OP_STORE, 0, 3, stim.address_at(node, 64'h7_ffff_fff8), 1);
+    push(4, 0, stim.once(req, ST_DEFERRED));
     push(4, 1, stim.once(stim.make_request(OP_LOCK, 1, 3, stim.address_at(node, 64'h10_0000_0000), 0), ST_ERROR));
     wait_until_idle("addresses beyond 32 GiB", 500);
+
+    // Reissue the store, whose address the router answers ERROR, so that its slot is not left READY. The picker
+    // would name it ahead of core 4's later threads and hold them back for ever.
+    push(4, 0, stim.wait_named());
+    push(4, 0, stim.once(req, ST_ERROR));
+    wait_until_idle("the store below 32 GiB", 500);
 
     // A remote LOCK that is denied gets one DEFERRED, then retries until it is granted
     progress("remote lock denial with hardware retry");
@@ -1660,6 +1667,154 @@
     mem_hold = 1'b0;
     for (int i = 0; i < r_pending.size(); i++) r_pending[i].due = cycle + i;
     wait_until_idle("lock ops through every remote entry", 1000);
+
+    remote_answers_under_load();
+  endtask
+
+  // Remote requesters lock, trylock and unlock three locks of one set, load, store and send bad ops, retrying a
+  // denied LOCK a few cycles after its answer, while every core works the same set and locks of its own and the
+  // router returns each credit after a random delay. Every request flit must leave the tile as exactly one
+  // response flit, within ANSWER_BOUND cycles of its arrival.
+  //
+  // The router returns a credit in two cycles of five while it owes one, so the tile sends about one response
+  // flit in 2.5 cycles. An answer that waits for one answer of every other remote entry and a memory completion
+  // between each of them waits for 62 flits, about 155 cycles. The bound allows two and a half times that, for
+  // the memory and lock service and the spread of the credit delays.
+  task automatic remote_answers_under_load();
+    localparam int ANSWER_BOUND = 400;
+    localparam int REQUESTERS = 24;
+    localparam int OPS = 80;
+    int          choice;
+    int          size;
+    int          worst;
+    int          age;
+    int          missing;
+    int          oldest;
+    longint      set_lock [3];
+    longint      lock_address;
+    longint      byte_address;
+    longint      taken_before;
+    longint      sent_before;
+    longint      start;
+    longint      denials_before;
+    int          issued_before [REMOTE_THREADS];
+    int          answers_before [REMOTE_THREADS];
+    request_t    req;
+    instruction_t ins;
+
+    router_credit_percent = 40;
+    remote_retry_gap = 4;
+    progress($sformatf("%0d remote requesters and every core on one lock set, credits returned in %0d%% of cycles",
+                       REQUESTERS, router_credit_percent));
+    register_write(REG_BACKOFF, 32'(stim.below(41)));
+    remote_trylock_unlocks = 1'b1;
+    latency_min = 4;
+    latency_max = 20;
+    cycle_limit = cycle + 40000;
+    ref_model.inbound_age_limit = ANSWER_BOUND;
+    for (int i = 0; i < 3; i++) set_lock[i] = stim.lock_byte(120, 7000 + BANKS_LCM * i);
+
+    // Cores: trylocks of the set, locks of their own, loads and stores
+    for (int k = 0; k < CORES; k++) begin
+      for (int t = 0; t < 4; t++) begin
+        for (int n = 0; n < 6; n++) begin
+          choice = stim.below(100);
+          size = stim.random_size();
+          if (choice < 35) begin
+            ins = stim.run(stim.local_request(OP_TRYLOCK, t, 3, set_lock[stim.below(3)]));
+            ins.unlock_if_granted = 1'b1;
+            push(k, t, ins);
+          end else if (choice < 55) begin
+            lock_address = stim.lock_byte(130 + k, 200 + t);
+            push(k, t, stim.run(stim.local_request(OP_LOCK, t, 3, lock_address), ST_GRANTED));
+            push(k, t, stim.run(stim.local_request(OP_UNLOCK, t, 3, lock_address), ST_OK));
+          end else if (choice < 80) begin
+            byte_address = stim.private_byte(k, t, stim.below(64)) + stim.aligned_offset(size);
+            push(k, t, stim.run(stim.local_request(stim.chance(50) ? OP_LOAD : OP_STORE, t, size, byte_address,
+                                                   stim.random64())));
+          end else begin
+            byte_address = stim.private_byte(k, t, stim.below(64)) + stim.aligned_offset(size);
+            req = stim.make_request(stim.chance(50) ? OP_LOAD : OP_STORE, t, size,
+                                    stim.address_at(stim.other_node(), byte_address), stim.random64());
+            push(k, t, stim.run(req));
+          end
+        end
+      end
+    end
+
+    // Remote requesters
+    for (int i = 0; i < REQUESTERS; i++) begin
+      issued_before[i] = remote_issued[i];
+      answers_before[i] = remote_answers[i];
+      for (int n = 0; n < OPS; n++) begin
+        choice = stim.below(100);
+        size = stim.random_size();
+        byte_address = INBOUND_BASE + longint'(i * 4096 + stim.below(64) * 8) + stim.aligned_offset(size);
+        if (choice < 40) begin
+          lock_address = set_lock[stim.below(3)];
+          remote_program[i].push_back(stim.remote_op(FOP_LOCK, 32'(lock_address >> 3), 3, 0, 0, stim.below(4)));
+          remote_program[i].push_back(stim.remote_op(FOP_UNLOCK, 32'(lock_address >> 3), 3, 0, 0, stim.below(4)));
+        end else if (choice < 55) begin
+          lock_address = set_lock[stim.below(3)];
+          remote_program[i].push_back(stim.remote_op(FOP_TRYLOCK, 32'(lock_address >> 3), 3, 0, 0, stim.below(4)));
+        end else if (choice < 65) begin
+          lock_address = stim.pool_lock(stim.below(8));
+          remote_program[i].push_back(stim.remote_op(FOP_LOCK, 32'(lock_address >> 3), 3, 0, 0, stim.below(4)));
+          remote_program[i].push_back(stim.remote_op(FOP_UNLOCK, 32'(lock_address >> 3), 3, 0, 0, stim.below(4)));
+        end else if (choice < 95) begin
+          remote_program[i].push_back(stim.remote_op(stim.chance(50) ? FOP_LOAD : FOP_STORE, 32'(byte_address >> 3),
+                                                     size, int'(byte_address & 7), stim.random64(), stim.below(4)));
+        end else begin
+          remote_program[i].push_back(stim.remote_op(3'(5 + stim.below(3)), 32'(byte_address >> 3), 3, 0, 0,
+                                                     stim.below(4)));
+        end
+      end
+    end
+
+    // Watch the age of every request flit in the tile until all are answered
+    taken_before = rx_sent[VC_REQ];
+    sent_before = tx_seen[VC_RSP];
+    denials_before = remote_denials;
+    worst = 0;
+    start = cycle;
+    do begin
+      step();
+      oldest = -1;
+      foreach (ref_model.inbound[i]) begin
+        age = int'(cycle - ref_model.inbound[i].rx_at);
+        if (age > worst) worst = age;
+        if (age > ANSWER_BOUND && oldest < 0) oldest = i;
+      end
+      if (oldest >= 0) begin
+        report_outstanding();
+        fail($sformatf("request flit %s taken in cycle %0d has no response flit after %0d cycles, more than %0d",
+                       flit_text(ref_model.inbound[oldest].req), ref_model.inbound[oldest].rx_at,
+                       cycle - ref_model.inbound[oldest].rx_at, ANSWER_BOUND));
+      end
+      if (cycle - start > 30000) fail("remote answers under load did not finish within 30000 cycles");
+    end while (!idle_everything && failure == "");
+    count("remote answers under load");
+    $display("FIGURE remote_answer_worst %0d", worst);
+    progress($sformatf("%0d request flits, %0d response flits, %0d remote LOCKs denied, longest wait %0d cycles",
+                       rx_sent[VC_REQ] - taken_before, tx_seen[VC_RSP] - sent_before, remote_denials - denials_before,
+                       worst));
+    if (remote_denials == denials_before) fail("no remote LOCK was denied under load");
+
+    // Exactly one response flit for every request flit
+    if (rx_sent[VC_REQ] - taken_before != tx_seen[VC_RSP] - sent_before) begin
+      fail($sformatf("%0d request flits taken and %0d response flits sent", rx_sent[VC_REQ] - taken_before,
+                     tx_seen[VC_RSP] - sent_before));
+    end
+    missing = 0;
+    for (int i = 0; i < REQUESTERS; i++) begin
+      if (remote_issued[i] - issued_before[i] != remote_answers[i] - answers_before[i]) missing++;
+    end
+    if (missing != 0) fail($sformatf("%0d remote requesters did not get one answer for each request flit", missing));
+
+    ref_model.inbound_age_limit = 0;
+    remote_trylock_unlocks = 1'b0;
+    remote_retry_gap = 24;
+    router_credit_percent = 100;
   endtask
 
   // ---------------------------------------------------------------------------
