@@ -763,8 +763,11 @@ every run at 8 banks.
        retries, denials and yields
    * - ``+test=remote``
      - remote stores of every size at every offset, an address beyond a
-       node's 32 GiB, reissues while PENDING, mismatched reissues, and remote
-       lock denials with a count of responses per request
+       node's 32 GiB, reissues while PENDING, mismatched reissues, remote
+       lock denials with a count of responses per request, and 24 remote
+       requesters on one lock set beside every core, with credits returned
+       after random delays, in which every request flit must get exactly one
+       response flit within a bound
    * - ``+test=errors``
      - every ERROR outcome of the interface specification
    * - ``+test=reset_core``
@@ -774,8 +777,10 @@ every run at 8 banks.
    * - ``+test=reset_regs``
      - ``regs_rst_n`` alone in mid-traffic with register accesses around it,
        an access in the first cycle after the reset ends, and key mask writes
-       that meet the reset's assertion, after which all four units must place
-       an address that the write moves at one node
+       that meet the reset's assertion while the master, reset with it, drops
+       its valids and drives another payload, after which every other
+       register must be unchanged and all four units must place an address
+       that the write moves at one node
    * - ``+test=limits``
      - zero credits, the whole thread table PENDING, every remote transaction
        entry taken, retries under load, long backpressure, and a stream of
