@@ -81,7 +81,8 @@ reason = "scan flops are swapped in and chains stitched after synthesis, and the
 [[extra_bench]]
 top = "gmu_access_tb"
 files = ["tests/access/gmu_access_tb.sv"]
-plusargs = ["+test=scrambler", "+test=locks", "+test=table", "+test=picker", "+test=retry", "+test=traffic"]
+plusargs = ["+test=scrambler", "+test=locks", "+test=table", "+test=picker", "+test=retry", "+test=traffic",
+            "+test=config_place", "+test=config_slot", "+test=fairness"]
 
 # The top bit of each link's 4-bit response status: the interface's status
 # codes run from 0 to 5 (Punakha-GMU interface, "Core links"), so it is 0 in

@@ -1000,6 +1000,7 @@ module gmu_tile_tb;
   // Main clock edge
 
   longint write_response_at;
+  longint write_taken_at;
   bit     regs_bvalid_seen;
 
   // What the sequence waits for, worked out once per cycle
@@ -1126,8 +1127,10 @@ module gmu_tile_tb;
       r_last = {regs_rresp, regs_rdata};
 
       // Write channel
-      if (write_state == 1 && regs_awvalid && regs_awready) write_state = 2;
-      else if (write_state == 2 && regs_bvalid && regs_bready) begin
+      if (write_state == 1 && regs_awvalid && regs_awready) begin
+        write_state = 2;
+        write_taken_at = cycle;
+      end else if (write_state == 2 && regs_bvalid && regs_bready) begin
         want = 32'(ref_model.reg_write(write_current.addr, write_current.data, write_current.strb));
         count("register write");
         if (write_current.addr == REG_DROP_COUNT) begin
@@ -1453,6 +1456,7 @@ module gmu_tile_tb;
     reads_done = 0;
     register_ops_dropped = 0;
     write_response_at = 0;
+    write_taken_at = 0;
     regs_bvalid_seen = 1'b0;
     regs_ready_stall = 1'b0;
     b_held = 1'b0;
@@ -1505,6 +1509,8 @@ module gmu_tile_tb;
       "errors":      test_errors();
       "limits":      test_limits();
       "config":      test_config();
+      "config_place": test_config_place();
+      "config_slot":  test_config_slot();
       "remote":      test_remote();
       "model_cases": test_model_cases();
       "random":      test_random();

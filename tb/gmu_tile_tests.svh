@@ -1878,6 +1878,136 @@
   endtask
 
   // ---------------------------------------------------------------------------
+  // Placement across a configuration write
+
+  // Every core offers a LOAD of granule 2 + 8k in one cycle, and the register port is offered a write of 2 to
+  // KEY_MASK0_LO in the same cycle. With NODE_BITS 1 and every key mask 0 these granules are at node 0, and the
+  // write moves them to node 1. Every LOAD is accepted before the write's AW and W are taken, so the model expects
+  // it at memory, however long it waits for its unit's request path. Memory is held off for a while when asked, so
+  // that the requests back up into the units.
+  task automatic placement_burst(int t, bit stall_memory, string what);
+    int target;
+    flags[10] = 1'b0;
+    for (int k = 0; k < CORES; k++) begin
+      first_accepted_at[k] = 0;
+      push(k, t, stim.wait_flag(10));
+      push(k, t, stim.run(stim.make_request(OP_LOAD, t, 3, 48'h80 + 48'h200 * k, 0), ST_OK, ST_OK));
+    end
+    // Offer every LOAD and the write in the same cycle
+    step(2);
+    write_taken_at = 0;
+    target = writes_done + 1;
+    mem_stall = stall_memory;
+    flags[10] = 1'b1;
+    write_queue.push_back('{write: 1'b1, addr: mask_register(0, 1'b0), data: 32'd2, strb: 4'hf, aw_early: 1'b0,
+                            check: 1'b1});
+    if (stall_memory) begin
+      step(40);
+      mem_stall = 1'b0;
+    end
+    wait_cores(1000);
+    flags[10] = 1'b0;
+    while (writes_done < target && failure == "") step();
+
+    // Check the order at the ports. The register edge may read the cycle count before the clk edge advances it,
+    // which only makes this check stricter.
+    for (int k = 0; k < CORES; k++) begin
+      count("placed before a write");
+      if (first_accepted_at[k] == 0 || first_accepted_at[k] >= write_taken_at) begin
+        fail($sformatf("%s: core %0d's LOAD was accepted in cycle %0d, and AW and W were taken in cycle %0d", what, k,
+                       first_accepted_at[k], write_taken_at));
+      end
+    end
+    progress($sformatf("%s: 32 LOADs accepted before AW and W were taken in cycle %0d were placed at node 0", what,
+                       write_taken_at));
+
+    // The same addresses from other threads, now at node 1
+    for (int k = 0; k < CORES; k++) begin
+      first_accepted_at[k] = 0;
+      push(k, t + 1, stim.run(stim.make_request(OP_LOAD, t + 1, 3, 48'h80 + 48'h200 * k, 0), ST_OK, ST_DEFERRED));
+    end
+    wait_cores(2000);
+    for (int k = 0; k < CORES; k++) begin
+      count("placed after a write");
+      if (first_accepted_at[k] < write_response_at + CONFIG_SETTLE_CYCLES) begin
+        fail($sformatf("%s: core %0d's later LOAD was accepted %0d cycles after the write's response, the run needs %0d",
+                       what, k, first_accepted_at[k] - write_response_at, CONFIG_SETTLE_CYCLES));
+      end
+    end
+    progress($sformatf("%s: the same addresses from other threads were placed at node 1", what));
+  endtask
+
+  task automatic test_config_place();
+    config_t     after;
+    config_t     old_values [$];
+    logic [47:0] check_addr;
+
+    configure(0, 1, 16, 1'b0);
+    assign_remote_nodes();
+    wait_lock_clear();
+    for (int round = 0; round < 2; round++) begin
+      placement_burst(4 * round, round == 1, (round == 1) ? "KEY_MASK0_LO = 2 with memory held off" :
+                                                            "KEY_MASK0_LO = 2");
+
+      // Return KEY_MASK0 to 0, with a check LOAD placed at node 1 exactly 8 cycles after the response
+      after = ref_model.config_after(mask_register(0, 1'b0), 32'd0, 4'hf);
+      old_values.delete();
+      old_values.push_back(ref_model.cfg);
+      check_addr = address_apart(1, after, old_values, "KEY_MASK0_LO = 0");
+      write_and_check(mask_register(0, 1'b0), 32'd0, 4'hf, check_addr, "KEY_MASK0_LO = 0");
+      wait_until_idle("placement across a write", 2000);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Slots across a configuration write
+
+  task automatic wait_slot(int k, int t, slot_state_e state, string what);
+    longint start;
+    start = cycle;
+    while (ref_model.slot[k * THREADS + t].state != state && failure == "") begin
+      step();
+      if (cycle - start > 500) fail($sformatf("%s: core %0d thread %0d did not reach %s", what, k, t, state.name()));
+    end
+  endtask
+
+  // Granules 3 and 11 are at node 1 with NODE_BITS 1 and every key mask 0, and at node 0 once KEY_MASK0 is 2.
+  // Granule 2 then takes the node and local address that granule 3 had before. Every reissue comes more than
+  // 8 cycles after the write's response, and the model expects the stored answer for the same global address.
+  task automatic test_config_slot();
+    configure(0, 1, 16, 1'b0);
+    assign_remote_nodes();
+    wait_lock_clear();
+
+    // Fill two slots before the write, and leave a third PENDING with its response held
+    progress("READY slots and a PENDING slot across a write of KEY_MASK0_LO");
+    push(2, 3, stim.once(stim.make_request(OP_LOAD, 3, 3, 48'hC0, 0), ST_DEFERRED));
+    push(4, 1, stim.once(stim.make_request(OP_LOAD, 1, 3, 48'hC0, 0), ST_DEFERRED));
+    wait_slot(2, 3, SLOT_READY, "LOAD of granule 3");
+    wait_slot(4, 1, SLOT_READY, "LOAD of granule 3");
+    hold_responses = 1'b1;
+    push(13, 9, stim.once(stim.make_request(OP_LOAD, 9, 3, 48'h2C0, 0), ST_DEFERRED));
+    wait_held_responses(1);
+    register_write(mask_register(0, 1'b0), 32'd2);
+    step(CONFIG_SETTLE_CYCLES);
+    release_responses();
+    wait_slot(13, 9, SLOT_READY, "LOAD of granule 11");
+    step(10);
+
+    // Reissue, then check that each slot is IDLE
+    push(2, 3, stim.once(stim.make_request(OP_LOAD, 3, 3, 48'hC0, 0), ST_OK));
+    push(2, 3, stim.once(stim.make_request(OP_YIELD, 3, 0, 0, 0), ST_DEFERRED));
+    push(2, 3, stim.once(stim.make_request(OP_YIELD, 3, 0, 0, 0), ST_OK));
+    push(13, 9, stim.once(stim.make_request(OP_LOAD, 9, 3, 48'h2C0, 0), ST_OK));
+    push(13, 9, stim.once(stim.make_request(OP_YIELD, 9, 0, 0, 0), ST_DEFERRED));
+    push(13, 9, stim.once(stim.make_request(OP_YIELD, 9, 0, 0, 0), ST_OK));
+    push(4, 1, stim.once(stim.make_request(OP_LOAD, 1, 3, 48'h80, 0), ST_ERROR));
+    push(4, 1, stim.once(stim.make_request(OP_LOAD, 1, 3, 48'hC0, 0), ST_OK));
+    wait_cores(1000);
+    progress("every reissue after the write took its slot's answer");
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Mixed random traffic
 
   task automatic test_random();

@@ -134,6 +134,10 @@ module gmu_access_tb;
   bit        stalled;
   request_t  stalled_request;
   logic      slot_seq [SLOTS];
+  int        deny_left = 0;
+  logic [6:0] deny_slot = '1;
+  int        denied_at = 0;
+  int        retry_gaps [$];
 
   function automatic void check(bit ok, string what);
     if (ok) begin
@@ -274,8 +278,25 @@ module gmu_access_tb;
                                             pattern(req_addr, req_thread)});
         DEST_MEMORY: responses.push_back('{cycle + 3, 1'b0, req_core, req_thread, req_seq, RS_OK,
                                            pattern(req_addr, req_thread)});
-        default: responses.push_back('{cycle + 4, req_retry, req_core, req_thread, req_seq, RS_GRANTED, '0});
+        default: begin
+          if (deny_left > 0 && {req_core, req_thread} == deny_slot) begin
+            deny_left--;
+            responses.push_back('{cycle + 4, req_retry, req_core, req_thread, req_seq, RS_DENIED, '0});
+          end else begin
+            responses.push_back('{cycle + 4, req_retry, req_core, req_thread, req_seq, RS_GRANTED, '0});
+          end
+        end
       endcase
+    end
+  end
+
+  // Time each lock retry from the denial before it
+  always @(posedge clk) begin
+    if (!in_reset && rsp_valid && rsp_status == RS_DENIED && {rsp_core, rsp_thread} == deny_slot) begin
+      denied_at = cycle;
+    end
+    if (!in_reset && req_valid && req_ready && req_retry && {req_core, req_thread} == deny_slot) begin
+      retry_gaps.push_back(cycle - denied_at);
     end
   end
 
@@ -1208,6 +1229,409 @@ module gmu_access_tb;
     expect_no_request(BACKOFF + 8, "retry turn");
   endtask
 
+  // Configuration values and fairness
+
+  // Drive the configuration inputs, with KEY_MASK0 alone set
+  function automatic void set_config(logic [6:0] node_id, logic [2:0] node_bits, logic [41:0] mask0);
+    cfg_node_id = node_id;
+    cfg_node_bits = node_bits;
+    cfg_key_mask = '0;
+    cfg_key_mask[41:0] = mask0;
+  endfunction
+
+  // Offer one request on every link in the same cycle, so that all eight are accepted at one edge
+  task automatic offer_all(logic [3:0] op, logic [3:0] thread, logic [47:0] addresses [CORES]);
+    @(negedge clk);
+    check(core_req_ready == '1, "every link idle before the common offer");
+    for (int c = 0; c < CORES; c++) begin
+      core_req_valid[c] = 1'b1;
+      core_req_data[c*128 +: 128] = {op, thread, 2'd3, 6'b101010, addresses[c], 64'h0};
+    end
+    @(negedge clk);
+    core_req_valid = '0;
+  endtask
+
+  // Take the request that core c thread sent, if any
+  function automatic bit take_sent(int c, logic [3:0] thread, output request_t r);
+    for (int i = 0; i < sent.size(); i++) begin
+      if (sent[i].core == 3'(c) && sent[i].thread == thread) begin
+        r = sent[i];
+        sent.delete(i);
+        return 1'b1;
+      end
+    end
+    r = '{default: 0};
+    return 1'b0;
+  endfunction
+
+  // Check core c's answer and request against the placement worked out for its LOAD
+  task automatic expect_placed(int c, logic [3:0] thread, logic [47:0] address, logic [6:0] home,
+                               logic [31:0] local_address, bit beyond, logic [6:0] node_id, string what);
+    answer_t  a;
+    request_t r;
+    bit       found;
+    string    seen;
+    wait_answer(c, a);
+    repeat (4) @(negedge clk);
+    found = take_sent(c, thread, r);
+    seen = found ? $sformatf("sent to dest %0d node %0d addr %h, answered %0d", r.dest, r.node, r.addr, a.status)
+                 : $sformatf("sent nothing, answered %0d", a.status);
+    if (beyond) begin
+      check(!found && a.status == ST_ERROR,
+            $sformatf("%s: core %0d LOAD %h %s, expected ERROR at once", what, c, address, seen));
+    end else if (home == node_id) begin
+      check(found && r.dest == DEST_MEMORY && r.node == home && r.addr == local_address && a.status == ST_OK
+            && a.data == pattern(local_address, thread),
+            $sformatf("%s: core %0d LOAD %h %s, expected memory at node %0d addr %h", what, c, address, seen,
+                      home, local_address));
+    end else begin
+      check(found && r.dest == DEST_NETWORK && r.node == home && r.addr == local_address && a.status == ST_DEFERRED,
+            $sformatf("%s: core %0d LOAD %h %s, expected the network to node %0d addr %h", what, c, address, seen,
+                      home, local_address));
+    end
+  endtask
+
+  // Eight LOADs accepted at one edge, then a change of the configuration inputs just after that edge. The tile's
+  // copy reaches cfg_ two clk edges after the write's AW and W handshake at the earliest, so every one of these
+  // requests stands for one accepted before AW and W were taken, and must be placed with the old values, however
+  // long it waits for the request path.
+  task automatic placement_round(string what, logic [47:0] addresses [CORES], int round, int stall,
+                                 logic [6:0] node_id, logic [2:0] node_bits, logic [41:0] mask0);
+    logic [6:0]  homes [CORES];
+    logic [31:0] locals [CORES];
+    bit          beyond [CORES];
+    logic [6:0]  old_node_id;
+
+    $display("  %s, request path stalled for %0d cycles", what, stall);
+    old_node_id = cfg_node_id;
+    for (int c = 0; c < CORES; c++) begin
+      scramble(addresses[c], homes[c], locals[c], beyond[c]);
+    end
+    sent.delete();
+    req_ready = stall == 0;
+    offer_all(OP_LOAD, 4'(round), addresses);
+    set_config(node_id, node_bits, mask0);
+
+    // Release the path and check the old placement
+    repeat (stall) @(negedge clk);
+    req_ready = 1'b1;
+    for (int c = 0; c < CORES; c++) begin
+      expect_placed(c, 4'(round), addresses[c], homes[c], locals[c], beyond[c], old_node_id,
+                    $sformatf("%s, accepted before the change", what));
+    end
+    set_config(7'd0, 3'd1, '0);
+    repeat (10) @(negedge clk);
+    sent.delete();
+
+    // Change the values again and offer at the seventh edge after the change. The tile shows regs_bvalid one edge
+    // after the handshake, so that edge is 8 cycles after the write's response, when the new values hold.
+    set_config(node_id, node_bits, mask0);
+    for (int c = 0; c < CORES; c++) begin
+      scramble(addresses[c], homes[c], locals[c], beyond[c]);
+    end
+    repeat (5) @(negedge clk);
+    offer_all(OP_LOAD, 4'(round + 8), addresses);
+    for (int c = 0; c < CORES; c++) begin
+      expect_placed(c, 4'(round + 8), addresses[c], homes[c], locals[c], beyond[c], cfg_node_id,
+                    $sformatf("%s, accepted seven cycles after the change", what));
+    end
+
+    // Return to the base values
+    set_config(7'd0, 3'd1, '0);
+    repeat (10) @(negedge clk);
+    sent.delete();
+  endtask
+
+  task automatic test_config_place();
+    logic [47:0] spread [CORES];
+    logic [47:0] near_limit [CORES];
+    logic [47:0] past_limit [CORES];
+
+    $display("test: requests placed with the configuration values of their acceptance");
+    set_config(7'd0, 3'd1, '0);
+    repeat (10) @(negedge clk);
+    auto_tile = 1'b1;
+
+    // Granules 2 + 8c are at node 0, and at node 1 once KEY_MASK0 is 2
+    for (int c = 0; c < CORES; c++) begin
+      spread[c] = 48'h80 + 48'h200 * c;
+      near_limit[c] = 48'h8_0000_0000 + 48'h400 * c;
+      past_limit[c] = 48'h10_0000_0000 + 48'h400 * c;
+    end
+    placement_round("KEY_MASK0 from 0 to 2", spread, 0, 0, 7'd0, 3'd1, 42'h2);
+    placement_round("KEY_MASK0 from 0 to 2", spread, 1, 24, 7'd0, 3'd1, 42'h2);
+
+    // Doubleword addresses of 32 bits with one node bit, 33 with none, and the other way round
+    placement_round("NODE_BITS from 1 to 0", near_limit, 2, 0, 7'd0, 3'd0, '0);
+    placement_round("NODE_BITS from 1 to 0", near_limit, 3, 24, 7'd0, 3'd0, '0);
+    placement_round("NODE_BITS from 1 to 2", past_limit, 4, 0, 7'd0, 3'd2, '0);
+
+    // The local node itself
+    placement_round("NODE_ID from 0 to 1", spread, 5, 24, 7'd1, 3'd1, '0);
+
+    auto_tile = 1'b0;
+    cfg_node_id = 7'd5;
+    cfg_node_bits = 3'd3;
+    for (int i = 0; i < KEY_MASKS; i++) begin
+      cfg_key_mask[i*42 +: 42] = {10'($urandom()), 32'($urandom())};
+    end
+    reset_unit();
+  endtask
+
+  // Send a remote LOAD or LOCK that is answered DEFERRED, and return its request
+  task automatic remote_deferred(int c, logic [3:0] op, int thread, logic [47:0] address, output request_t r);
+    bit found;
+    issue(c, op, 4'(thread), 2'd3, address, '0);
+    expect_answer(c, ST_DEFERRED, 4'(thread), '0, "remote request before the change");
+    wait_request(r, found, 20);
+    check(found && r.dest == DEST_NETWORK && r.core == 3'(c) && r.thread == 4'(thread),
+          $sformatf("core %0d thread %0d remote request before the change", c, thread));
+  endtask
+
+  // Reissue to a READY slot after the change, then check that the slot is IDLE
+  task automatic reissue_after_change(int c, logic [3:0] op, int thread, logic [47:0] address, logic [3:0] status,
+                                      logic [63:0] data, string what);
+    issue(c, op, 4'(thread), 2'd3, address, '0);
+    expect_answer(c, status, 4'(thread), data, $sformatf("%s, reissue after the change", what));
+    issue(c, OP_YIELD, 4'(thread), 2'd0, '0, '0);
+    expect_answer(c, ST_DEFERRED, 4'(thread), '0, $sformatf("%s, next request of the thread", what));
+    issue(c, OP_YIELD, 4'(thread), 2'd0, '0, '0);
+    expect_answer(c, ST_OK, 4'(thread), '0, $sformatf("%s, yield reissue", what));
+  endtask
+
+  task automatic test_config_slot();
+    request_t r2;
+    request_t r4;
+    request_t r5;
+    request_t r6;
+    request_t r3;
+    int       count;
+
+    $display("test: READY and PENDING slots keep their answers across a configuration change");
+    set_config(7'd0, 3'd1, '0);
+    repeat (10) @(negedge clk);
+
+    // Granules 3, 11 and 19 are at node 1, and at node 0 once KEY_MASK0 is 2
+    remote_deferred(2, OP_LOAD, 3, 48'hC0, r2);
+    respond(1'b1, 2, 3, r2.seq, RS_OK, 64'hfa45_2262_5c12_a5e5);
+    expect_next(2, 1'b1, 3, "slot READY before the change");
+    remote_deferred(4, OP_LOAD, 1, 48'hC0, r4);
+    respond(1'b1, 4, 1, r4.seq, RS_OK, 64'h0bad_cafe_0000_0041);
+    remote_deferred(6, OP_LOCK, 12, 48'h4C0, r6);
+    respond(1'b1, 6, 12, r6.seq, RS_GRANTED, '0);
+    remote_deferred(5, OP_LOAD, 9, 48'h2C0, r5);
+    expect_next(5, 1'b0, 0, "slot PENDING across the change");
+
+    // Change KEY_MASK0 and let the unit take it before the held response
+    set_config(7'd0, 3'd1, 42'h2);
+    repeat (10) @(negedge clk);
+    issue(5, OP_LOAD, 4'd9, 2'd3, 48'h2C0, '0);
+    expect_answer(5, ST_DEFERRED, 4'd9, '0, "PENDING slot reissued after the change");
+    respond(1'b1, 5, 9, r5.seq, RS_OK, 64'h1357_9bdf_2468_ace0);
+    expect_next(5, 1'b1, 9, "PENDING slot filled after the change");
+
+    // Answer every reissue from the slots, whatever the unit sends
+    auto_tile = 1'b1;
+    sent.delete();
+    count = dropped;
+    reissue_after_change(2, OP_LOAD, 3, 48'hC0, ST_OK, 64'hfa45_2262_5c12_a5e5, "READY LOAD");
+    reissue_after_change(5, OP_LOAD, 9, 48'h2C0, ST_OK, 64'h1357_9bdf_2468_ace0, "PENDING LOAD");
+    reissue_after_change(6, OP_LOCK, 12, 48'h4C0, ST_GRANTED, '0, "READY LOCK");
+
+    // Granule 2 now scrambles to node 1 and local granule 1, as granule 3 did before the change
+    issue(4, OP_LOAD, 4'd1, 2'd3, 48'h80, '0);
+    expect_answer(4, ST_ERROR, 4'd1, '0, "READY slot, reissue at another global address with the old scrambled place");
+    expect_next(4, 1'b1, 1, "slot stays READY after the mismatch");
+    reissue_after_change(4, OP_LOAD, 1, 48'hC0, ST_OK, 64'h0bad_cafe_0000_0041, "READY LOAD after a mismatch");
+    check(sent.size() == 0, $sformatf("%0d requests sent for reissues that READY slots answer", sent.size()));
+    auto_tile = 1'b0;
+    sent.delete();
+
+    // NODE_BITS from 1 to 2 moves granule 3 to node 3 and local granule 0
+    set_config(7'd0, 3'd1, '0);
+    repeat (10) @(negedge clk);
+    remote_deferred(3, OP_LOAD, 7, 48'hC0, r3);
+    respond(1'b1, 3, 7, r3.seq, RS_OK, 64'h7777_0000_1111_3333);
+    expect_next(3, 1'b1, 7, "slot READY before the NODE_BITS change");
+    set_config(7'd0, 3'd2, '0);
+    repeat (10) @(negedge clk);
+    auto_tile = 1'b1;
+    reissue_after_change(3, OP_LOAD, 7, 48'hC0, ST_OK, 64'h7777_0000_1111_3333, "READY LOAD across NODE_BITS");
+    check(sent.size() == 0, $sformatf("%0d requests sent for a reissue that a READY slot answers", sent.size()));
+    check(dropped == count, $sformatf("%0d responses dropped", dropped - count));
+    auto_tile = 1'b0;
+
+    cfg_node_id = 7'd5;
+    cfg_node_bits = 3'd3;
+    for (int i = 0; i < KEY_MASKS; i++) begin
+      cfg_key_mask[i*42 +: 42] = {10'($urandom()), 32'($urandom())};
+    end
+    reset_unit();
+  endtask
+
+  function automatic string gap_text();
+    string text;
+    text = "";
+    foreach (retry_gaps[i]) begin
+      text = {text, (i == 0) ? "" : ", ", $sformatf("%0d", retry_gaps[i])};
+    end
+    return text;
+  endfunction
+
+  // Every link offers local LOADs back to back while req_ready toggles, so the request path has space about every
+  // other cycle. Round-robin over eight links, with a retry taking at most one turn in eight, decides a waiting
+  // link within nine grants, which is under 20 cycles at one free cycle in two, and a LOAD takes about ten more
+  // through the stage, the queue and memory. The bound of 200 cycles leaves a margin of five or more.
+  localparam int FAIR_LOAD_CYCLES = 3000;
+  localparam int FAIR_WAIT_LIMIT = 200;
+
+  task automatic test_fairness();
+    int          served [CORES];
+    int          worst [CORES];
+    int          fewest;
+    int          most;
+    int          waited;
+    logic [47:0] lock_address;
+    bit          toggling;
+    int          idle_gap;
+
+    $display("test: every link and retry served while the request path has space every other cycle");
+    auto_tile = 1'b1;
+    network_delay = 6;
+    toggling = 1'b1;
+    fork
+      begin
+        while (toggling) begin
+          @(negedge clk);
+          req_ready = ~req_ready;
+        end
+        req_ready = 1'b1;
+      end
+    join_none
+
+    // Time a retry with idle links, denied twice and then granted
+    lock_address = find_address(1'b1, 2'd3);
+    deny_slot = 7'd126;
+    deny_left = 2;
+    retry_gaps.delete();
+    issue(7, OP_LOCK, 4'd14, 2'd3, lock_address, '0);
+    expect_answer(7, ST_DEFERRED, 4'd14, '0, "lock denied with idle links");
+    for (int i = 0; i < 300 && !core_next_valid[7]; i++) begin
+      @(negedge clk);
+    end
+    expect_next(7, 1'b1, 14, "lock retry granted with idle links");
+    issue(7, OP_LOCK, 4'd14, 2'd3, lock_address, '0);
+    expect_answer(7, ST_GRANTED, 4'd14, '0, "lock reissue with idle links");
+    check(retry_gaps.size() == 2, $sformatf("%0d retries of a lock denied twice", retry_gaps.size()));
+    idle_gap = 0;
+    foreach (retry_gaps[i]) begin
+      idle_gap = (retry_gaps[i] > idle_gap) ? retry_gaps[i] : idle_gap;
+    end
+    $display("  lock retries %s cycles after their denials with idle links", gap_text());
+
+    // Load every link, with one lock on core 7 denied three times
+    lock_address = find_address(1'b1, 2'd3);
+    deny_slot = 7'd127;
+    deny_left = 3;
+    retry_gaps.delete();
+    load_running = 1'b1;
+    finished = 0;
+    for (int c = 0; c < CORES; c++) begin
+      automatic int core = c;
+      fork
+        begin
+          automatic logic [47:0] addresses [16];
+          automatic logic [6:0]  home;
+          automatic logic [31:0] locals [16];
+          automatic bit          far;
+          automatic answer_t     got;
+          automatic int          start;
+          automatic int          n = 0;
+          automatic bit          locked = 1'b0;
+          for (int t = 0; t < 16; t++) begin
+            addresses[t] = find_address(1'b1, 2'd3);
+            scramble(addresses[t], home, locals[t], far);
+          end
+          served[core] = 0;
+          worst[core] = 0;
+          @(negedge clk);
+          while (load_running) begin
+            automatic int t = n % 15;
+
+            // Core 7 locks once through three denials, and takes the grant when its thread is named
+            if (core == 7 && n == 20) begin
+              issue(core, OP_LOCK, 4'd15, 2'd3, lock_address, '0, 1'b1);
+              wait_answer(core, got);
+              check(got.status == ST_DEFERRED, $sformatf("lock under load answered %0d", got.status));
+            end else if (core == 7 && !locked && core_next_valid[7] && core_next_tid[28 +: 4] == 4'd15) begin
+              issue(core, OP_LOCK, 4'd15, 2'd3, lock_address, '0, 1'b1);
+              wait_answer(core, got);
+              check(got.status == ST_GRANTED, $sformatf("lock reissue under load answered %0d", got.status));
+              locked = 1'b1;
+            end else begin
+              issue(core, OP_LOAD, 4'(t), 2'd3, addresses[t], '0, 1'b1);
+              start = cycle;
+              while (answers[core].size() == 0 && cycle - start < 4000) begin
+                @(negedge clk);
+              end
+              waited = cycle - start;
+              worst[core] = (waited > worst[core]) ? waited : worst[core];
+              if (answers[core].size() == 0) begin
+                check(1'b0, $sformatf("core %0d got no answer in %0d cycles", core, waited));
+                break;
+              end
+              got = answers[core].pop_front();
+              served[core]++;
+              check(got.status == ST_OK && got.data == pattern(locals[t], 4'(t)),
+                    $sformatf("core %0d thread %0d load under path load answered %0d", core, t, got.status));
+            end
+            n++;
+          end
+          check(core != 7 || locked, "lock under load granted on its reissue");
+          finished++;
+        end
+      join_none
+    end
+    repeat (FAIR_LOAD_CYCLES) @(negedge clk);
+    load_running = 1'b0;
+    while (finished < CORES) begin
+      @(negedge clk);
+    end
+    toggling = 1'b0;
+    repeat (4) @(negedge clk);
+
+    // Check the worst wait and the spread of answers
+    fewest = served[0];
+    most = served[0];
+    for (int c = 0; c < CORES; c++) begin
+      $display("  core %0d: %0d loads answered, worst wait %0d cycles", c, served[c], worst[c]);
+      check(worst[c] <= FAIR_WAIT_LIMIT, $sformatf("core %0d waited %0d cycles for an answer, the bound is %0d",
+                                                  c, worst[c], FAIR_WAIT_LIMIT));
+      fewest = (served[c] < fewest) ? served[c] : fewest;
+      most = (served[c] > most) ? served[c] : most;
+    end
+    $display("FIGURE fair_served %0d to %0d loads per link in %0d cycles", fewest, most, FAIR_LOAD_CYCLES);
+    check(4 * fewest >= most, $sformatf("link answers range from %0d to %0d", fewest, most));
+
+    // Under load a retry loses at most seven cycles to the links. Then the decision ahead of it and its own may
+    // each wait up to two cycles for path space, and three cycles are left as margin.
+    $display("  lock retries %s cycles after their denials under load", gap_text());
+    check(retry_gaps.size() == 3, $sformatf("%0d retries of a lock denied three times", retry_gaps.size()));
+    foreach (retry_gaps[i]) begin
+      check(retry_gaps[i] <= idle_gap + 14,
+            $sformatf("retry %0d under load sent %0d cycles after its denial, %0d with idle links, the bound is %0d",
+                      i, retry_gaps[i], idle_gap, idle_gap + 14));
+    end
+    deny_left = 0;
+    deny_slot = '1;
+    auto_tile = 1'b0;
+    for (int c = 0; c < CORES; c++) begin
+      answers[c].delete();
+    end
+    sent.delete();
+    reset_unit();
+  endtask
+
   task automatic end_run();
     $display("gmu_access_tb: %0d passed, %0d failed", passed, failed);
     if (failed > 0) begin
@@ -1273,6 +1697,9 @@ module gmu_access_tb;
         test_throughput();
         test_reset();
       end
+      "config_place": test_config_place();
+      "config_slot": test_config_slot();
+      "fairness": test_fairness();
       "all": begin
         test_scrambler();
         test_checks();
@@ -1292,6 +1719,9 @@ module gmu_access_tb;
         test_traffic();
         test_throughput();
         test_reset();
+        test_config_place();
+        test_config_slot();
+        test_fairness();
       end
       default: check(1'b0, $sformatf("unknown test %s", test_name));
     endcase
