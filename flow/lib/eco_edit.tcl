@@ -96,11 +96,14 @@ proc slew_violations {report} {
   return $found
 }
 
-# Route the nets whose wires were dropped, on M1 to the top layer with the
-# detailed router alone, and stop on any violation left
+# Route the nets whose wires were dropped, on M1 or the level's own bottom
+# layer to the top layer with the detailed router alone, and stop on any
+# violation left
 proc route_dropped_nets {drc_report edit} {
   global max_routing_layer route_end_iteration out
-  set_routing_layers -signal M1-$max_routing_layer -clock M1-$max_routing_layer
+  set bottom_layer M1
+  if {[info exists ::route_bottom_layer]} { set bottom_layer $::route_bottom_layer }
+  set_routing_layers -signal $bottom_layer-$max_routing_layer -clock $bottom_layer-$max_routing_layer
   detailed_route -output_drc $drc_report -droute_end_iter $route_end_iteration -verbose 1
   set violations [detailed_route_num_drvs]
   puts "route: $violations violations left after $edit"

@@ -5,8 +5,11 @@ source flow/$level/route.tcl
 read_db $out/groute.odb
 if {![grt::have_routes]} { error "$out/groute.odb has no global routes" }
 
-# Route on M1 to the top layer, supply included
-set_routing_layers -signal M1-$max_routing_layer -clock M1-$max_routing_layer
+# Route on M1 to the top layer, supply included, or from the level's own
+# bottom layer
+set bottom_layer M1
+if {[info exists route_bottom_layer]} { set bottom_layer $route_bottom_layer }
+set_routing_layers -signal $bottom_layer-$max_routing_layer -clock $bottom_layer-$max_routing_layer
 detailed_route -output_drc $out/route_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
 check_antennas -report_file $out/route_antennas.rpt
 
