@@ -69,8 +69,6 @@
       "+test=errors",
       "+test=limits",
       "+test=config",
-      "+test=config_place",
-      "+test=config_slot",
       "+test=remote",
       "+test=model_cases",
       "+test=random +seed=1",

@@ -789,17 +789,15 @@ every run at 8 banks.
    * - ``+test=config``
      - key mask writes in mid-traffic, partial writes of ``KEY_MASK3``, a
        write of every key mask register and of ``NODE_ID``, ``NODE_BITS`` and
-       ``BACKOFF``, each checked from all four access units
-   * - ``+test=config_place``
-     - LOADs from all 32 cores accepted in the cycle in which a key mask
-       write is offered, once with memory held off, each placed with the old
-       value, then the same addresses placed with the new value and a check
-       LOAD placed with it 8 cycles after the write's response
-   * - ``+test=config_slot``
-     - two READY slots and a PENDING slot whose response arrives after a key
-       mask write that moves their granules, each reissue answered from the
-       slot, and a reissue at another global address with the old scrambled
-       place answered ERROR
+       ``BACKOFF``, each checked from all four access units. Then LOADs
+       from all 32 cores accepted in the cycle in which a key mask write is
+       offered, once with memory held off, each placed with the old value,
+       the same addresses placed with the new value and a check LOAD placed
+       with it 8 cycles after the write's response. Last, two READY slots and
+       a PENDING slot whose response arrives after a key mask write that
+       moves their granules, each reissue answered from the slot, and a
+       reissue at another global address with the old scrambled place
+       answered ERROR
 
 Random runs with mixed ops on every core add to these. The lock partition
 also has a bench of its own, which tests the bank mapping, the pipeline and

@@ -36,8 +36,6 @@ RUNS ?= +test=workload \
         +test=errors \
         +test=limits \
         +test=config \
-        +test=config_place \
-        +test=config_slot \
         +test=remote \
         +test=model_cases \
         +test=random+seed=1 \

@@ -1570,7 +1570,13 @@ module gmu_tile_tb;
       "locks":       test_locks();
       "errors":      test_errors();
       "limits":      test_limits();
-      "config":      test_config();
+      "config": begin
+        test_config();
+        wait_until_idle("the configuration writes", 3000);
+        test_config_place();
+        wait_until_idle("placement across a write", 3000);
+        test_config_slot();
+      end
       "config_place": test_config_place();
       "config_slot":  test_config_slot();
       "remote":      test_remote();
