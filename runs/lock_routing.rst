@@ -369,3 +369,36 @@ and the routed partition reads +22.7 ps at SS and +4.5 ps of hold at FF.
 Its sign-off (L28) fails on a single DRC marker (``V0.M1.AUX.3`` at
 (132.52, 63.05) um) that the detailed router left, and passes every other
 check.
+
+An M1 jog across a cell's V0 (R19, R20)
+---------------------------------------
+
+R19 rebuilt the partition from 7dce301 on a new machine and came out equal
+to R18: setup +22.7 ps at SS and hold +3.4 ps at FF after the ECO, and the
+same single marker in the drc check (L29)::
+
+  fail rule/V0.M1.AUX.3: 1 of 'V0 must exactly be the same width as M1
+  along the direction perpendicular to the M1 length' at (132.52, 63.05)
+
+The window's GDS shows the cause. The V0 at (132.516, 63.036) to
+(132.534, 63.054) um sits on a vertical M1 stripe of the flop's pin, and the
+detailed router had drawn a horizontal M1 jog at the same height, from the
+OR2x2's output stripe at x = 132.48 um to x = 132.539 um, joining the two
+pins of one net. Around the V0 the merged M1 is then a cross, wider than
+the cut across the stripe's length. The router was allowed M1 for signal
+wires (``set_routing_layers -signal M1-...`` before ``detailed_route``),
+while stock asap7 flows route from M2 and leave M1 to the pin shapes.
+
+The lock partition now names M2 as its bottom routing layer, for the
+detailed route and for the ECO's reroutes. The access unit and the tile
+keep M1, since neither shows the marker (L30 on A19). R20 routed the
+partition again from its global routes with this setting:
+
+======================== ============= ==============
+figure                   R19 (M1 up)   R20 (M2 up)
+======================== ============= ==============
+detailed route           66 min        59 min
+setup at SS after ECO    +22.7 ps      +22.3 ps
+hold at FF after ECO     +3.4 ps       +7.0 ps
+``V0.M1.AUX.3`` markers  1             see L31
+======================== ============= ==============

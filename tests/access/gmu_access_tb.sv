@@ -1366,8 +1366,8 @@ module gmu_access_tb;
     placement_round("NODE_BITS from 1 to 0", near_limit, 3, 24, 7'd0, 3'd0, '0);
     placement_round("NODE_BITS from 1 to 2", past_limit, 4, 0, 7'd0, 3'd2, '0);
 
-    // The local node itself
-    placement_round("NODE_ID from 0 to 1", spread, 5, 24, 7'd1, 3'd1, '0);
+    // NODE_ID is left out: it may change only while no request is in flight
+    // (interface specification, "Configuration values")
 
     auto_tile = 1'b0;
     cfg_node_id = 7'd5;

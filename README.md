@@ -22,66 +22,75 @@ report).
 ## Status
 
 Release 1.0 is commit cabaec4, built by the release run M4 (`make signoff`
-on a clean checkout, `runs/release_1_0.rst`). Both partitions are signed
-off in it and pass `signoff run --release`, and `make handoff` gave their
-views from M4's databases (H3). The tile is not signed off: its global
-route still overflows, so it has no routed layout, and the release delivers
-the partitions' views and the tile's RTL, constraints and flow.
+on a clean checkout, `runs/release_1_0.rst`), with both partitions signed
+off and the tile's RTL, constraints and flow.
+
+Since the release, the RTL places each request with the configuration
+values of its acceptance cycle, compares READY slots by global address,
+keeps the request port's turn for a decision that finds the port full,
+commits register transfers only on their handshakes and serves the remote
+entries' answers in turn. Both partitions were laid out again on that RTL
+(A19 at b7e312d, R20 at 8874345). Neither is signed off at this commit:
+the access unit's layout passes every layout and timing check (L30), but
+its own bench still fails the retry case of `+test=fairness`, so the
+function checks fail, and the lock partition's sign-off is in
+`runs/runs.rst` (L31). The figures below are from those runs, and the
+bench figures from the tile bench at 9a28a32.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| setup at SS | met | `gmu_access` +0.018 ns, `gmu_lock` +0.023 ns, routed, ECO'd and extracted | M4, cabaec4 |
-| hold at FF | met | +0.003 ns and +0.005 ns | M4, cabaec4 |
-| slew, load, port buffers | Liberty's and 0.32 ns | no pin over at either partition | M4, cabaec4 |
-| clock-pin slew at TT, port skew | 60 ps, 58.8 ps | 26.6 and 30.3 ps; 19.1 and 34.6 ps | M4, cabaec4 |
-| DRC, LVS, routing | clean | clean at both partitions | M4, cabaec4 |
-| static IR drop inside a partition | 0.5% | 0.339% and 0.378% | M4, cabaec4 |
-| die area (outline goals) | at most 7,300 and 14,700 um2 | 7,278 and 14,308 um2 | M4, cabaec4 |
-| `access_rate`, `lock_rate` | at least 1.0 and 2.0 | 1.000 and 2.002 | M4, cabaec4 |
-| `ready_latency`, `grant_latency` | at most 7 and 11 cycles | 6 and 10 | M4, cabaec4 |
-| coverage | 90% of lines and branches | 100% and 100% at both partitions | M4, cabaec4 |
-| mutants | 85% overall, 70% in control | 30/30 and 19/20 at both partitions; the lock's control logic 70.0% by the tile bench alone | M4, cabaec4 |
-| `gmu_tile` routing | no overflow, no violation | first global route 57 edges over, 68 after repair and reroute, setup -0.136 ns at SS after repair, open | K48, d45caf5 |
-| `gmu_tile` sign-off | SIGNOFF PASS | not run on the new RTL; the last complete run, L20 on K27, is in `signoff/pending` | L20, 2061db1 |
-| flat timing, budget set 2 | every context meets its budgets | not run on the new RTL, open | X5 |
-| SLVT share, top channels | at most 32%, at most 12 um | 2.9% and 10.5% at the partitions' final stage, 6.3% at the tile's global route; channels of 11.66 um and a band of 11.88 um | M4, cabaec4; K48 |
+| setup at SS | met | `gmu_access` +0.012 ns, `gmu_lock` +0.022 ns, routed, ECO'd and extracted | L30 on A19; R20 |
+| hold at FF | met | +0.006 ns and +0.007 ns | L30 on A19; R20 |
+| slew, load, port buffers | Liberty's and 0.32 ns | no pin over at `gmu_access` | L30 on A19 |
+| clock-pin slew at TT, port skew | 60 ps, 58.8 ps | `gmu_access` 30.9 and 21.8 ps | L30 on A19 |
+| DRC, LVS, routing | clean | clean at `gmu_access`; `gmu_lock` routed from M2 against R19's `V0.M1.AUX.3` marker | L30; L29, R20 |
+| static IR drop inside a partition | 0.5% | `gmu_access` 0.496% | L30 on A19 |
+| die area (outline goals) | at most 7,300 and 14,700 um2 | 7,278 and 14,308 um2 | A19, R20 |
+| `access_rate`, `lock_rate` | at least 1.0 and 2.0 | 1.000 and 2.000 | tile bench, 9a28a32 |
+| `ready_latency`, `grant_latency` | at most 7 and 11 cycles | 6 and 10 | tile bench, 9a28a32 |
+| access unit's own bench | every run passes | `+test=fairness` fails: a lock retry under load waits 2,632 cycles against a bound of 34 | access bench, this commit |
+| coverage, mutants | 90%; 85% and 70% in control | not judged at `gmu_access`, since the bench fails | L30 |
+| `gmu_tile` routing | no overflow, no violation | first global route 51 edges over, 77 after repair, setup -0.120 ns at SS after repair, open | K50, ca45cbe |
+| `gmu_tile` sign-off | SIGNOFF PASS | not run on the new RTL | |
+| flat timing, budget set 2 | every context meets its budgets | not run; the step now fails on any negative slack or port margin | |
+| SLVT share, top channels | at most 32%, at most 12 um | access 3.9% at placement; channels of 11.66 um and a band of 11.88 um | A19; K50 |
 
 Closed since the release:
 
-- The lock partition's straps stand at the pair pitch over 11, and its
-  floorplan-stage drop check reads 0.274% (C10, R16, L25).
-- The mirroring step after legalization gave one of several layouts from
-  one input, which was the cause of the lock partition's differences
-  between machines. The lock partition and the tile no longer run it, and
-  two runs now give equal databases (C14, `runs/lock_routing.rst`).
-- The routed ECO no longer stops when the resizer sizes a cell up. The
-  session with new wires makes the resize and routes its nets again (R17).
-- A new phase of the tile bench's locks run catches the last surviving tile
-  mutant in control logic (U10), and the tile's gate-level check passes
-  every run of the synthesized netlist (G4). The tile's scan chains that
-  change clock do so through lockup latches (C11, C12).
+- The mended RTL passes all twelve runs of the tile bench, which now has
+  cases for a configuration write that meets accepted requests, slots
+  across a key mask change, register offers dropped by a reset with another
+  payload on the bus, and remote answers under load.
+- The flat timing step fails on negative setup or hold slack and on any
+  port group over its budget, and `make test-checks` shows both failing on
+  bad cases.
+- The access unit's north-east corner is held to 55% cells, which took its
+  global route from 94 overflowed edges after repair to none (A17, A19).
+  The global route stage empties each congestion report first, since the
+  router writes none when nothing overflows.
+- The lock partition routes from M2. With M1 allowed, the detailed router
+  drew an M1 jog across a cell's V0 (`V0.M1.AUX.3`, L28 and L29,
+  `runs/lock_routing.rst`).
 
 Open:
 
-- `gmu_tile` is not routed. A band 11.88 um tall and 0.2 of M2 and M4
-  reserved took the first global route to 57 overflowed edges (K46, K48).
-  After repair 68 remain, 60 of them at x = 125 to 130 um, where the east
-  configuration copy's registers end under the east units' key mask pins,
-  and setup at SS is -136.1 ps on `noc_rx_valid` into a clock gate's
-  copies on four tree branches (`runs/tile_back_end.rst`). So the tile has
-  no layout, no sign-off and no flat timing.
-- The lock partition rebuilt without the mirroring step (R18, 4eba13b)
-  meets setup by 0.023 ns and hold by 0.004 ns, but fails sign-off on one
-  DRC marker (`V0.M1.AUX.3`, L28), whose cause has not been looked into.
-  The access unit built on the same machine signs off with M4's figures
-  (A15, L27).
-- The access unit still runs the mirroring step, without which its global
-  route overflows (A16), so its layout can differ between runs.
+- A lock retry under load in the access unit's own bench (`+test=fairness`)
+  is sent only once the load stops. Links are served within their bound.
+  Three RTL variants, one with a retry owed the next turn, gave the same
+  wait, so the cause is not yet found. The access unit is not signed off
+  until it passes.
+- The bench's NODE_ID case of `+test=config_place` was taken out, because
+  the specification allows NODE_ID to change only while no request is in
+  flight. The unit decides local or remote with the NODE_ID of the
+  decision cycle.
+- `gmu_tile` is not routed. Its first global route overflows on every band
+  row at x = 129 to 131 um, where the east units' requests turn west
+  towards the request switch at the crossing. Moving the switch east made
+  it worse (K51, K52, `runs/tile_back_end.rst`).
+- The access unit still runs the mirroring step, so its layout can differ
+  between runs.
 - The tile's `core_` ports read as unbuffered in the electrical check
   (a `tool:` row in `signoff/pending`); `make check-port-nets` stands in.
-- The lock's control logic is caught at 70.0% by the tile bench alone,
-  the release bar. Mutant 109 survives as a free choice and 103 is argued
-  equivalent (`runs/mutant_survivors.rst`).
 - `make check-layout` counts the tile's four chains that change clock as a
   fault, because the plan has no chain mix the clocks. The tile's 5,576
   flops need the mix to stay within eight chains of 700.
@@ -99,7 +108,7 @@ and the `signoff` command, which is the project's sign-off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants` at every level, the flow through global placement of `gmu_access` with its floorplan, scan and flow checks, the flat timing script's bad-input case, and `signoff run --early` at every level |
+| `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants` at every level, the flow through global placement of `gmu_access` with its floorplan, scan and flow checks, the flat timing step's bad-input cases, and `signoff run --early` at every level |
 | `make bench` | the tile testbench, every run, on the RTL |
 | `make model` | the Murphi protocol models (outside CI, a few minutes) |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final`, `views` | the flow stages of every level, each saved as `build/LEVEL/STAGE.odb`; `final` adds the netlist, SPEF per corner and GDS, and `views` each partition's LEF and Liberty per corner |
