@@ -17,10 +17,11 @@ gmu_access,synth_cells,22706
 gmu_access,timed_endpoints,15070
 gmu_access,wire_length_um,242342
 gmu_lock,bench_access_rate,1
-gmu_lock,bench_cycles,6133
+gmu_lock,bench_cycles,6093
 gmu_lock,bench_grant_latency,10
-gmu_lock,bench_lock_rate,2.002
+gmu_lock,bench_lock_rate,2
 gmu_lock,bench_ready_latency,6
+gmu_lock,bench_remote_answer_worst,114
 gmu_lock,cell_area_um2,3465.1
 gmu_lock,core_area_um2,13810.2
 gmu_lock,die_area_um2,14308.5

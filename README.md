@@ -30,26 +30,27 @@ values of its acceptance cycle, compares READY slots by global address,
 keeps the request port's turn for a decision that finds the port full,
 commits register transfers only on their handshakes and serves the remote
 entries' answers in turn. Both partitions were laid out again on that RTL
-(A19 at b7e312d, R20 at 8874345). Neither is signed off at this commit:
-the access unit's layout passes every layout and timing check (L30), but
-its own bench still fails the retry case of `+test=fairness`, so the
-function checks fail, and the lock partition's sign-off is in
-`runs/runs.rst` (L31). The figures below are from those runs, and the
-bench figures from the tile bench at 9a28a32.
+(A19 at b7e312d, R20 at 8874345). The lock partition passes every check
+of its sign-off but the record of one new bench figure (L31), which L32
+wrote into `runs/signoff.csv`. The access unit's layout passes every
+layout and timing check (L30), but its own bench still fails the retry
+case of `+test=fairness`, so its coverage and mutants stand open in
+`signoff/pending` and it is not signed off. The figures below are from
+those runs, and the bench figures from the tile bench at 9a28a32.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| setup at SS | met | `gmu_access` +0.012 ns, `gmu_lock` +0.022 ns, routed, ECO'd and extracted | L30 on A19; R20 |
-| hold at FF | met | +0.006 ns and +0.007 ns | L30 on A19; R20 |
-| slew, load, port buffers | Liberty's and 0.32 ns | no pin over at `gmu_access` | L30 on A19 |
-| clock-pin slew at TT, port skew | 60 ps, 58.8 ps | `gmu_access` 30.9 and 21.8 ps | L30 on A19 |
-| DRC, LVS, routing | clean | clean at `gmu_access`; `gmu_lock` routed from M2 against R19's `V0.M1.AUX.3` marker | L30; L29, R20 |
-| static IR drop inside a partition | 0.5% | `gmu_access` 0.496% | L30 on A19 |
+| setup at SS | met | `gmu_access` +0.012 ns, `gmu_lock` +0.024 ns, routed, ECO'd and extracted | L30 on A19; L31 on R20 |
+| hold at FF | met | +0.006 ns and +0.006 ns | L30 on A19; L31 on R20 |
+| slew, load, port buffers | Liberty's and 0.32 ns | no pin over at either partition | L30; L31 |
+| clock-pin slew at TT, port skew | 60 ps, 58.8 ps | 30.9 and 35.6 ps; 21.8 and 36.2 ps | L30; L31 |
+| DRC, LVS, routing | clean | clean at both partitions; the lock routed from M2, which removed R19's `V0.M1.AUX.3` marker | L30; L31 |
+| static IR drop inside a partition | 0.5% | 0.496% and 0.129% | L30; L31 |
 | die area (outline goals) | at most 7,300 and 14,700 um2 | 7,278 and 14,308 um2 | A19, R20 |
 | `access_rate`, `lock_rate` | at least 1.0 and 2.0 | 1.000 and 2.000 | tile bench, 9a28a32 |
 | `ready_latency`, `grant_latency` | at most 7 and 11 cycles | 6 and 10 | tile bench, 9a28a32 |
 | access unit's own bench | every run passes | `+test=fairness` fails: a lock retry under load waits 2,632 cycles against a bound of 34 | access bench, this commit |
-| coverage, mutants | 90%; 85% and 70% in control | not judged at `gmu_access`, since the bench fails | L30 |
+| coverage, mutants | 90%; 85% and 70% in control | `gmu_lock` 100% lines and branches, mutants 90.0% and 80.0% in control; not judged at `gmu_access`, since its bench fails | L31; CI F25 |
 | `gmu_tile` routing | no overflow, no violation | first global route 51 edges over, 77 after repair, setup -0.120 ns at SS after repair, open | K50, ca45cbe |
 | `gmu_tile` sign-off | SIGNOFF PASS | not run on the new RTL | |
 | flat timing, budget set 2 | every context meets its budgets | not run; the step now fails on any negative slack or port margin | |
