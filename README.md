@@ -36,7 +36,8 @@ wrote into `runs/signoff.csv`. The access unit's layout passes every
 layout and timing check (L30), but its own bench still fails the retry
 case of `+test=fairness`, so its coverage and mutants stand open in
 `signoff/pending` and it is not signed off. The figures below are from
-those runs, and the bench figures from the tile bench at 9a28a32.
+those runs, and the bench figures from the tile bench at 9a28a32. CI
+(`.ci/run` on a clean checkout) passed on abb60db (F25).
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
