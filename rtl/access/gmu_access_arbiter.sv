@@ -29,7 +29,10 @@ module gmu_access_arbiter
   assign first_any = link_request & (~link_request + 1'b1);
   assign round_robin = (|masked) ? first_masked : first_any;
 
-  // A waiting retry goes in a cycle without link requests, or after seven lost cycles
+  // A waiting retry goes in a cycle without link requests, or after seven lost
+  // cycles. The count holds at seven until the retry is granted: a request that
+  // holds the port's turn can take the eighth cycle, and the retry then takes
+  // the next one without a turn
   assign retry_turn = ~|link_request | (&waited_q);
 
   // Serve the holder of the request port's turn first, and leave the
@@ -47,7 +50,7 @@ module gmu_access_arbiter
         after_last_q <= ~((link_grant << 1) - 1'b1);
       end
       if (retry_request & ~retry_grant) begin
-        waited_q <= waited_q + 1'b1;
+        waited_q <= waited_q + {2'b0, ~&waited_q};
       end else begin
         waited_q <= '0;
       end
