@@ -136,6 +136,8 @@ module gmu_access_tb;
   logic      slot_seq [SLOTS];
   int        deny_left = 0;
   logic [6:0] deny_slot = '1;
+  bit        deny_every = 1'b0;
+  logic [6:0] last_retried = '1;
   int        denied_at = 0;
   int        retry_gaps [$];
 
@@ -239,6 +241,9 @@ module gmu_access_tb;
       if (req_valid && req_ready) begin
         sent.push_back(r);
       end
+      if (req_valid && req_ready && req_retry) begin
+        last_retried = {req_core, req_thread};
+      end
       if (rsp_dropped) begin
         dropped++;
       end
@@ -279,7 +284,7 @@ module gmu_access_tb;
         DEST_MEMORY: responses.push_back('{cycle + 3, 1'b0, req_core, req_thread, req_seq, RS_OK,
                                            pattern(req_addr, req_thread)});
         default: begin
-          if (deny_left > 0 && {req_core, req_thread} == deny_slot) begin
+          if (deny_left > 0 && (deny_every || {req_core, req_thread} == deny_slot)) begin
             deny_left--;
             responses.push_back('{cycle + 4, req_retry, req_core, req_thread, req_seq, RS_DENIED, '0});
           end else begin
@@ -468,6 +473,8 @@ module gmu_access_tb;
     for (int s = 0; s < SLOTS; s++) begin
       slot_seq[s] = 1'b0;
     end
+    // Count slot 127 as the last one retried, so that the first retry after a reset goes to the first waiting slot
+    last_retried = '1;
     repeat (4) @(negedge clk);
     check(core_req_ready == '0 && !req_valid, "ports low while reset is held");
     rst_n = 1'b1;
@@ -1068,6 +1075,156 @@ module gmu_access_tb;
     check(dropped == first_dropped + 9, $sformatf("%0d responses dropped, expected 9", dropped - first_dropped));
   endtask
 
+  // Offer a request that a READY slot rejects twice in a row. A rejection that overwrote the stored op or address
+  // would answer the second offer from the slot.
+  task automatic reject_twice(int c, logic [3:0] op, logic [3:0] thread, logic [1:0] size, logic [47:0] address,
+                              string what);
+    for (int i = 0; i < 2; i++) begin
+      issue(c, op, thread, size, address, 64'h55);
+      expect_answer(c, ST_ERROR, thread, '0, $sformatf("%s, offer %0d", what, i));
+    end
+  endtask
+
+  task automatic test_ready_record();
+    request_t    r;
+    bit          found;
+    logic [47:0] address;
+    logic [47:0] other;
+    logic [63:0] data;
+    logic [3:0]  thread;
+    int          failed_before;
+
+    $display("test: rejected reissues leave a READY slot as it was, every core");
+    for (int c = 0; c < CORES; c++) begin
+      thread = 4'((c * 7 + 2) % 16);
+      failed_before = failed;
+      address = find_address(1'b0, 2'd3);
+      do begin
+        other = find_address(1'b0, 2'd3);
+      end while (other == address);
+      data = {$urandom(), $urandom()};
+
+      // Fill the slot with a remote LOAD's data
+      issue(c, OP_LOAD, thread, 2'd3, address, '0);
+      expect_answer(c, ST_DEFERRED, thread, '0, "remote load for the record test");
+      wait_request(r, found, 20);
+      check(found && r.dest == DEST_NETWORK && r.core == 3'(c) && r.thread == thread,
+            $sformatf("core %0d thread %0d remote load", c, thread));
+      respond(1'b1, c, int'(thread), r.seq, RS_OK, data);
+      expect_next(c, 1'b1, int'(thread), "load data returned");
+
+      // Reject other ops and addresses at a READY (data) slot
+      reject_twice(c, OP_LOAD, thread, 2'd3, other, "READY (data) slot, LOAD at another address");
+      reject_twice(c, OP_YIELD, thread, 2'd0, address, "READY (data) slot, YIELD");
+      reject_twice(c, OP_STORE, thread, 2'd3, address, "READY (data) slot, STORE at the stored address");
+      reject_twice(c, OP_LOCK, thread, 2'd3, other, "READY (data) slot, LOCK at another address");
+      expect_next(c, 1'b1, int'(thread), "READY (data) slot after rejected reissues");
+      issue(c, OP_LOAD, thread, 2'd3, address, '0);
+      expect_answer(c, ST_OK, thread, data, $sformatf("core %0d thread %0d matching LOAD after rejected reissues",
+                                                     c, thread));
+      expect_next(c, 1'b0, 0, "slot IDLE after the matching LOAD");
+      expect_no_request(4, "READY (data) slot");
+
+      // Reject every other op at a READY (yield) slot
+      issue(c, OP_YIELD, thread, 2'd0, '0, '0);
+      expect_answer(c, ST_DEFERRED, thread, '0, "yield for the record test");
+      reject_twice(c, OP_LOAD, thread, 2'd3, other, "READY (yield) slot, LOAD");
+      reject_twice(c, OP_LOCK, thread, 2'd3, address, "READY (yield) slot, LOCK");
+      reject_twice(c, OP_STORE, thread, 2'd3, other, "READY (yield) slot, STORE");
+      expect_next(c, 1'b1, int'(thread), "READY (yield) slot after rejected reissues");
+      issue(c, OP_YIELD, thread, 2'd0, other, '0);
+      expect_answer(c, ST_OK, thread, '0, $sformatf("core %0d thread %0d YIELD after rejected reissues", c, thread));
+      expect_next(c, 1'b0, 0, "slot IDLE after the YIELD");
+
+      // Check that the slot is IDLE with a LOAD that is sent
+      issue(c, OP_LOAD, thread, 2'd3, other, '0);
+      expect_answer(c, ST_DEFERRED, thread, '0, "remote load after the YIELD");
+      wait_request(r, found, 20);
+      check(found && r.dest == DEST_NETWORK && r.core == 3'(c) && r.thread == thread,
+            $sformatf("core %0d thread %0d load sent after the YIELD", c, thread));
+      respond(1'b1, c, int'(thread), r.seq, RS_OK, ~data);
+      expect_next(c, 1'b1, int'(thread), "second load returned");
+      issue(c, OP_LOAD, thread, 2'd3, other, '0);
+      expect_answer(c, ST_OK, thread, ~data, "second load reissue");
+
+      // Start the next core from a clean unit after a miss
+      if (failed != failed_before) begin
+        reset_unit();
+      end
+    end
+    expect_no_request(4, "record test");
+  endtask
+
+  // Deny and grant a lock of each slot while the slot of the thread eight apart (thread bit 3 the other way) is
+  // IDLE, and check that the other slot never changes. Even slot numbers lock locally, odd ones remotely.
+  task automatic test_slot_pairs();
+    request_t    r;
+    request_t    first;
+    bit          found;
+    bit          local_lock;
+    logic [47:0] address;
+    logic [3:0]  thread;
+    logic [3:0]  partner;
+    int          failed_before;
+
+    $display("test: lock answers to one thread leave the thread eight apart alone, every slot");
+    for (int c = 0; c < CORES; c++) begin
+      for (int t = 0; t < 16; t++) begin
+        thread = 4'(t);
+        partner = thread ^ 4'd8;
+        local_lock = t % 2 == 0;
+        address = find_address(local_lock, 2'd3);
+        failed_before = failed;
+
+        // Deny the lock
+        issue(c, OP_LOCK, thread, 2'd3, address, '0);
+        wait_request(first, found, 20);
+        check(found && !first.retry && first.op == FOP_LOCK && first.core == 3'(c) && first.thread == thread
+              && first.dest == (local_lock ? DEST_LOCK : DEST_NETWORK),
+              $sformatf("core %0d thread %0d lock request", c, thread));
+        if (local_lock) begin
+          respond(1'b0, c, t, first.seq, RS_DENIED, '0);
+          expect_answer(c, ST_DEFERRED, thread, '0, "local lock denied");
+        end else begin
+          expect_answer(c, ST_DEFERRED, thread, '0, "remote lock");
+          respond(1'b1, c, t, first.seq, RS_DENIED, '0);
+        end
+
+        // Check that the partner is IDLE: a YIELD makes it READY and its reissue answers OK
+        issue(c, OP_YIELD, partner, 2'd0, '0, '0);
+        expect_answer(c, ST_DEFERRED, partner, '0, "partner yield");
+        expect_next(c, 1'b1, int'(partner),
+                    $sformatf("thread %0d named after its YIELD while thread %0d waits for its lock", partner, thread));
+        issue(c, OP_YIELD, partner, 2'd0, '0, '0);
+        expect_answer(c, ST_OK, partner, '0,
+                      $sformatf("core %0d thread %0d YIELD reissue while thread %0d waits for its lock",
+                                c, partner, thread));
+
+        // Grant the retry
+        wait_request(r, found, BACKOFF + 60);
+        check(found && r.retry && r.op == FOP_LOCK && r.core == 3'(c) && r.thread == thread && r.dest == first.dest
+              && r.node == first.node && r.addr == first.addr,
+              $sformatf("core %0d thread %0d retry after its denial: %s", c, thread,
+                        found ? $sformatf("sent for thread %0d retry %0b", r.thread, r.retry) : "none sent"));
+        if (found) begin
+          respond(1'b1, c, int'(r.thread), r.seq, RS_GRANTED, '0);
+          expect_next(c, 1'b1, t, "thread named after its granted retry");
+          check(answers[c].size() == 0, $sformatf("core %0d answered %0d times without a request", c,
+                                                  answers[c].size()));
+          issue(c, OP_LOCK, thread, 2'd3, address, '0);
+          expect_answer(c, ST_GRANTED, thread, '0, $sformatf("core %0d thread %0d lock reissue", c, thread));
+          expect_next(c, 1'b0, 0, $sformatf("no thread READY after the lock of thread %0d", thread));
+        end
+        expect_no_request(BACKOFF + 8, $sformatf("after the lock of core %0d thread %0d", c, thread));
+
+        // Start the next pair from a clean unit after a miss
+        if (failed != failed_before) begin
+          reset_unit();
+        end
+      end
+    end
+  endtask
+
   // Two READY threads whose numbers differ in one bit, with the last thread on either side
   task automatic picker_pairs(int c);
     int high;
@@ -1227,6 +1384,113 @@ module gmu_access_tb;
     issue(7, OP_LOCK, 4'd15, 2'd3, address, '0);
     expect_answer(7, ST_GRANTED, 4'd15, '0, "lock granted after the retry turn");
     expect_no_request(BACKOFF + 8, "retry turn");
+  endtask
+
+  // Every slot waits for its lock. The retries must then run through the slots in slot order, from the one after
+  // the last retried, twice round: the first round is denied and the second granted.
+  task automatic test_retry_every_slot();
+    logic [47:0] addresses [SLOTS];
+    logic [6:0]  home;
+    logic [31:0] locals [SLOTS];
+    bit          beyond;
+    bit          seen [SLOTS];
+    request_t    r;
+    bit          found;
+    int          expected;
+    int          count;
+    int          failed_before;
+
+    $display("test: retry order with all 128 slots waiting");
+    failed_before = failed;
+    for (int s = 0; s < SLOTS; s++) begin
+      addresses[s] = find_address(1'b1, 2'd3);
+      scramble(addresses[s], home, locals[s], beyond);
+      seen[s] = 1'b0;
+    end
+
+    // Hold retries off while the slots are filled
+    cfg_backoff = '1;
+    sent.delete();
+    auto_tile = 1'b1;
+
+    // Deny every first lock and the first round of retries
+    deny_every = 1'b1;
+    deny_left = 2 * SLOTS;
+    finished = 0;
+    for (int c = 0; c < CORES; c++) begin
+      automatic int core = c;
+      fork
+        begin
+          automatic answer_t got;
+          for (int t = 0; t < 16; t++) begin
+            issue(core, OP_LOCK, 4'(t), 2'd3, addresses[core * 16 + t], '0);
+            wait_answer(core, got);
+            check(got.status == ST_DEFERRED && got.thread == 4'(t),
+                  $sformatf("core %0d thread %0d lock answered %0d", core, t, got.status));
+          end
+          finished++;
+        end
+      join_none
+    end
+    while (finished < CORES) begin
+      @(negedge clk);
+    end
+    repeat (8) @(negedge clk);
+    count = sent.size();
+    while (sent.size() != 0) begin
+      r = sent.pop_front();
+      check(!r.retry && r.dest == DEST_LOCK && !seen[{r.core, r.thread}],
+            $sformatf("lock request of slot %0d, retry %0b", {r.core, r.thread}, r.retry));
+      seen[{r.core, r.thread}] = 1'b1;
+    end
+    check(count == SLOTS, $sformatf("%0d lock requests for %0d slots", count, SLOTS));
+
+    // Release the retries and follow their order
+    expected = (int'(last_retried) + 1) % SLOTS;
+    cfg_backoff = 10'(BACKOFF);
+    for (int i = 0; i < 2 * SLOTS; i++) begin
+      wait_request(r, found, BACKOFF + 60);
+      check(found && r.retry && r.dest == DEST_LOCK && r.op == FOP_LOCK && {r.core, r.thread} == 7'(expected)
+            && r.node == cfg_node_id && r.addr == locals[expected],
+            $sformatf("retry %0d: %s, expected slot %0d at %h", i,
+                      found ? $sformatf("slot %0d retry %0b dest %0d at %h", {r.core, r.thread}, r.retry, r.dest, r.addr)
+                            : "none sent", expected, locals[expected]));
+      if (!found || {r.core, r.thread} != 7'(expected)) begin
+        break;
+      end
+      expected = (expected + 1) % SLOTS;
+    end
+    deny_every = 1'b0;
+    deny_left = 0;
+
+    // Take every grant on the reissue
+    if (failed == failed_before) begin
+      repeat (8) @(negedge clk);
+      check(core_next_valid == '1, "every core has a READY thread after the grants");
+      finished = 0;
+      for (int c = 0; c < CORES; c++) begin
+        automatic int core = c;
+        fork
+          begin
+            for (int t = 0; t < 16; t++) begin
+              issue(core, OP_LOCK, 4'(t), 2'd3, addresses[core * 16 + t], '0);
+              expect_answer(core, ST_GRANTED, 4'(t), '0, "lock reissue after the retries");
+            end
+            finished++;
+          end
+        join_none
+      end
+      while (finished < CORES) begin
+        @(negedge clk);
+      end
+      expect_next(0, 1'b0, 0, "after the lock reissues");
+      check(core_next_valid == '0, "no thread READY after the lock reissues");
+      expect_no_request(BACKOFF + 8, "after the lock reissues");
+    end
+    auto_tile = 1'b0;
+    cfg_backoff = 10'(BACKOFF);
+    sent.delete();
+    reset_unit();
   endtask
 
   // Configuration values and fairness
@@ -1685,11 +1949,14 @@ module gmu_access_tb;
         test_mismatch();
         test_status();
         test_sequence();
+        test_ready_record();
+        test_slot_pairs();
       end
       "picker": test_picker_pairs();
       "retry": begin
         test_retry_slots();
         test_retry_turn();
+        test_retry_every_slot();
       end
       "traffic": begin
         test_backpressure();
@@ -1711,10 +1978,13 @@ module gmu_access_tb;
         test_retry_order();
         test_status();
         test_sequence();
+        test_ready_record();
+        test_slot_pairs();
         test_picker_pairs();
         reset_unit();
         test_retry_slots();
         test_retry_turn();
+        test_retry_every_slot();
         test_backpressure();
         test_traffic();
         test_throughput();
