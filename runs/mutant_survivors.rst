@@ -198,3 +198,73 @@ U10 in 413 s, both at 4 jobs. The draw is the same in both, and in U10
 mutant 10 is caught by ``test=locks``. The score in control logic stays at
 95%, because 90 is the one survivor there and the check's own proof did
 not finish within its time limit.
+
+Access unit survivors after the arbiter change
+==============================================
+
+Runs U11 and U12 repeat the access unit's mutant and coverage checks on the
+RTL with the arbiter's held count of lost cycles, before and after three new
+bench cases. The draw is the same in both. U11 left mutants 24, 30 and 105;
+U12 catches 24 and 30 and leaves 105.
+
+Slot compare of a lock answer (24)
+----------------------------------
+
+Mutant 24 holds bit 3 of the response's slot at 0 in one slot's compare
+(``rtl/access/gmu_access_table.sv:411``), so a DENIED answer or a fill for
+thread *t* + 8 also changes thread *t* of the same core, or an answer for a
+thread with bit 3 set never reaches its slot, depending on the slot drawn.
+The table run now denies a lock on every one of the 128 slots in turn, while
+the thread eight apart stays IDLE, and checks that the other thread answers a
+YIELD as IDLE, that exactly one retry goes out for the waiting slot, and that
+its reissue is GRANTED. With the mutation applied by hand to a copy of the
+RTL for core 2 thread 5 (bit 3 clear) and for core 5 thread 12 (bit 3 set),
+the run fails::
+
+    FAIL cycle 5780: thread 5 named after its YIELD while thread 13 waits for its lock: core 2 next valid 0 thread 15
+    FAIL cycle 8942: core 5 thread 12 retry after its denial: none sent
+
+Retry order past slot 8 (30)
+----------------------------
+
+Mutant 30 holds ``after_last[8]`` at 1 in the retry engine
+(``rtl/access/gmu_access_retry.sv:51``), so slot 8 counts as coming after
+every slot and is retried again before the slots after the last one. The
+retry run now puts all 128 slots into LOCK_WAIT with ``BACKOFF`` at 1023,
+then checks 256 retries in slot order with wrap-around, the first round
+denied and the second granted, and every reissue GRANTED. With the mutation
+applied by hand::
+
+    FAIL cycle 598: retry 0: slot 8 retry 1 dest 1 at 17c1ace0, expected slot 0 at 08983bd8
+
+Record write of an idle slot's local access (105)
+-------------------------------------------------
+
+Mutant 105 is the mutation that the earlier draw numbered 103, read again
+from U12's mutated netlist: the decision's record write enable is forced to
+1 on the IDLE path, so that a local LOAD or STORE also writes its op and
+address into the slot's record. The argument above stands for the current
+RTL, whose record holds the global address: a slot leaves IDLE for PENDING,
+LOCK_WAIT or READY only through a decision that writes the record itself,
+and the link's one request in flight keeps other requests of the thread out
+until then. No test can catch it, and it was not proved.
+
+The table run's new case for READY slots offers each rejected request twice
+(a LOAD at another address, a YIELD, a STORE and a LOCK) and then the
+matching LOAD or YIELD, on one thread of every core. It does not reach
+mutant 105, whose slot is IDLE, but it fails on a hand-made variant in which
+a YIELD to a READY slot writes the record, which no earlier run caught.
+
+========================================= ============= ==============
+``gmu_access`` checks                     U11           U12
+========================================= ============= ==============
+lines, branches                           100%, 100%    100%, 100%
+mutants over all modules                  28 of 30      30 of 30
+mutants in control logic                  19 of 20      19 of 20
+survivors                                 24, 30, 105   105
+========================================= ============= ==============
+
+U11 ran ``signoff run signoff/gmu_access.toml --only mutants,coverage -j 3``
+on 4ae6349 in 18 min, and U12 the same on 9db8656 in 21 min, beside layout
+runs. Both failed only on the pending rows for coverage and mutants, which
+nothing failed under any more.
