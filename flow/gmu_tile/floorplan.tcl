@@ -212,18 +212,39 @@ $mouth setMaxDensity 30.0
 puts [format "floorplan: band from x = %.3f to %.3f um east of the crossing held to 30%% cells" \
   $access_step [expr {$access_step + 30.0}]]
 
-# Hold the rest of the band, on to a band's width past the lock's west
-# channel, to half cells, so that pin access there leaves the lower layers
-# room for the wires that run along it. The first global route of K40
-# overflowed by 198 in 147 places, all in the band from x = 120 um to the
-# corner at the lock's west channel, 120 of the 235 edges on M2 to M4,
-# where the band's cells stood at 65%.
+# Hold the band to 40% cells from the mouth's end to 2 um past the east
+# units' request and response pins, and the rest of the band, on to a
+# band's width past the lock's west channel, to half cells, so that pin
+# access there leaves the lower layers room for the wires that run along
+# it. The first global route of K40 overflowed by 198 in 147 places, all in
+# the band from x = 120 um to the corner at the lock's west channel, 120 of
+# the 235 edges on M2 to M4, where the band's cells stood at 65%. With half
+# cells from the mouth's end on, the cells that the mouth's hold kept out
+# piled up at its edge, beside the first request pins: 71.5% from x = 126
+# to 130 um after the tree, where 54 of the 60 overflowed edges of K50's
+# first route lay.
+set east_unit ""
+foreach inst $accesses {
+  if {[string match *1 [$inst getName]]} { set east_unit $inst }
+}
+set pins_x1 0
+foreach iterm [$east_unit getITerms] {
+  if {![regexp {^(req|rsp)_} [[$iterm getMTerm] getName]]} continue
+  set pins_x1 [expr {max($pins_x1, [[$iterm getBBox] xMax])}]
+}
+if {$pins_x1 == 0} { error "no request or response pin found on [$east_unit getName]" }
+set pins_x1 [expr {$pins_x1 + round(2.0 * $dbu)}]
+set pins_hold [odb::dbBlockage_create $block $mouth_x1 [expr {round($band_bottom * $dbu)}] \
+  $pins_x1 [expr {round($band_top * $dbu)}]]
+$pins_hold setMaxDensity 40.0
+puts [format "floorplan: band from x = %.3f to %.3f um held to 40%% cells" \
+  [expr {$access_step + 30.0}] [expr {$pins_x1 / double($dbu)}]]
 set band_x1 [expr {round(($lock_x + $band) * $dbu)}]
-set band_hold [odb::dbBlockage_create $block $mouth_x1 [expr {round($band_bottom * $dbu)}] \
+set band_hold [odb::dbBlockage_create $block $pins_x1 [expr {round($band_bottom * $dbu)}] \
   $band_x1 [expr {round($band_top * $dbu)}]]
 $band_hold setMaxDensity 50.0
 puts [format "floorplan: band from x = %.3f to %.3f um held to 50%% cells" \
-  [expr {$access_step + 30.0}] [expr {$band_x1 / double($dbu)}]]
+  [expr {$pins_x1 / double($dbu)}] [expr {$band_x1 / double($dbu)}]]
 
 # Stand each register of the east configuration copy in the band at the x
 # of the cfg_ pins that it drives, one on u_access1 and one on u_access3
