@@ -1,21 +1,22 @@
 name,figure,value
 gmu_access,bench_access_rate,1
-gmu_access,bench_cycles,6133
+gmu_access,bench_cycles,6093
 gmu_access,bench_grant_latency,10
-gmu_access,bench_lock_rate,2.002
+gmu_access,bench_lock_rate,2
 gmu_access,bench_ready_latency,6
-gmu_access,cell_area_um2,3755.94
-gmu_access,core_area_um2,6949.88
-gmu_access,die_area_um2,7278.34
+gmu_access,bench_remote_answer_worst,114
+gmu_access,cell_area_um2,3728.65
+gmu_access,core_area_um2,6732.46
+gmu_access,die_area_um2,7056.25
 gmu_access,excepted_endpoints,0
 gmu_access,exceptions,4
-gmu_access,hold_slack_ns,0.002568
+gmu_access,hold_slack_ns,0.006914
 gmu_access,period_ns,1.176
-gmu_access,power_mw,19.4873
-gmu_access,setup_slack_ns,0.017764
-gmu_access,synth_cells,22706
-gmu_access,timed_endpoints,15070
-gmu_access,wire_length_um,242342
+gmu_access,power_mw,19.6918
+gmu_access,setup_slack_ns,0.010651
+gmu_access,synth_cells,21664
+gmu_access,timed_endpoints,15502
+gmu_access,wire_length_um,234737
 gmu_lock,bench_access_rate,1
 gmu_lock,bench_cycles,6093
 gmu_lock,bench_grant_latency,10

@@ -28,34 +28,34 @@ off and the tile's RTL, constraints and flow.
 Since the release, the RTL places each request with the configuration
 values of its acceptance cycle, compares READY slots by global address,
 keeps the request port's turn for a decision that finds the port full,
-commits register transfers only on their handshakes and serves the remote
-entries' answers in turn. Both partitions were laid out again on that RTL
-(A19 at b7e312d, R20 at 8874345). The lock partition passes every check
-of its sign-off but the record of one new bench figure (L31), which L32
-wrote into `runs/signoff.csv`. The access unit's layout passes every
-layout and timing check (L30), but its own bench still fails the retry
-case of `+test=fairness`, so its coverage and mutants stand open in
-`signoff/pending` and it is not signed off. The figures below are from
-those runs, and the bench figures from the tile bench at 9a28a32. CI
-(`.ci/run` on a clean checkout) passed on abb60db (F25).
+holds a waiting lock retry's count of lost cycles until the retry is
+granted, commits register transfers only on their handshakes and serves
+the remote entries' answers in turn. The access unit was laid out again on
+that RTL (A20 at 4ae6349) and is signed off: `signoff run
+signoff/gmu_access.toml` reads SIGNOFF PASS on 0f3f1b3's sources (L33),
+which wrote its figures into `runs/signoff.csv`. The lock partition (R20
+at 8874345) passes every check of its sign-off (L31, L32). The tile is not
+yet routed on the new RTL, so it has no sign-off, flat timing or handoff.
+The figures below are from those runs, and the bench figures from the tile
+bench at 0f3f1b3 (L33). CI (`.ci/run` on a clean checkout) passed on
+0f3f1b3 (F26).
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| setup at SS | met | `gmu_access` +0.012 ns, `gmu_lock` +0.024 ns, routed, ECO'd and extracted | L30 on A19; L31 on R20 |
-| hold at FF | met | +0.006 ns and +0.006 ns | L30 on A19; L31 on R20 |
-| slew, load, port buffers | Liberty's and 0.32 ns | no pin over at either partition | L30; L31 |
-| clock-pin slew at TT, port skew | 60 ps, 58.8 ps | 30.9 and 35.6 ps; 21.8 and 36.2 ps | L30; L31 |
-| DRC, LVS, routing | clean | clean at both partitions; the lock routed from M2, which removed R19's `V0.M1.AUX.3` marker | L30; L31 |
-| static IR drop inside a partition | 0.5% | 0.496% and 0.129% | L30; L31 |
-| die area (outline goals) | at most 7,300 and 14,700 um2 | 7,278 and 14,308 um2 | A19, R20 |
-| `access_rate`, `lock_rate` | at least 1.0 and 2.0 | 1.000 and 2.000 | tile bench, 9a28a32 |
-| `ready_latency`, `grant_latency` | at most 7 and 11 cycles | 6 and 10 | tile bench, 9a28a32 |
-| access unit's own bench | every run passes | `+test=fairness` fails: a lock retry under load waits 2,632 cycles against a bound of 34 | access bench, this commit |
-| coverage, mutants | 90%; 85% and 70% in control | `gmu_lock` 100% lines and branches, mutants 90.0% and 80.0% in control; not judged at `gmu_access`, since its bench fails | L31; CI F25 |
-| `gmu_tile` routing | no overflow, no violation | first global route 51 edges over, 77 after repair, setup -0.120 ns at SS after repair, open | K50, ca45cbe |
+| setup at SS | met | `gmu_access` +0.011 ns, `gmu_lock` +0.024 ns, routed, ECO'd and extracted | L33 on A20; L31 on R20 |
+| hold at FF | met | +0.007 ns and +0.006 ns | L33 on A20; L31 on R20 |
+| slew, load, port buffers | Liberty's and 0.32 ns | no pin over at either partition | L33; L31 |
+| clock-pin slew at TT, port skew | 60 ps, 58.8 ps | 25.2 and 35.6 ps; 34.0 and 36.2 ps | L33; L31 |
+| DRC, LVS, routing | clean | clean at both partitions | L33; L31 |
+| static IR drop inside a partition | 0.5% | 0.330% and 0.129% | L33; L31 |
+| die area (outline goals) | at most 7,300 and 14,700 um2 | 7,056 and 14,308 um2 | A20, R20 |
+| `access_rate`, `lock_rate` | at least 1.0 and 2.0 | 1.000 and 2.000 | tile bench, 0f3f1b3 (L33) |
+| `ready_latency`, `grant_latency` | at most 7 and 11 cycles | 6 and 10 | tile bench, 0f3f1b3 (L33) |
+| coverage, mutants | 90%; 85% and 70% in control | `gmu_access` 100% lines and branches, mutants 100% and 95% in control; `gmu_lock` 100%, 90.0% and 80.0% | L33; L31 |
+| `gmu_tile` routing | no overflow, no violation | first global route 19 edges over, 11 after repair, setup -0.133 ns at SS after repair, open | K53, d129107 |
 | `gmu_tile` sign-off | SIGNOFF PASS | not run on the new RTL | |
-| flat timing, budget set 2 | every context meets its budgets | not run; the step now fails on any negative slack or port margin | |
-| SLVT share, top channels | at most 32%, at most 12 um | access 3.9% at placement; channels of 11.66 um and a band of 11.88 um | A19; K50 |
+| flat timing, budget set 2 | every context meets its budgets | not run; the step fails on any negative slack or port margin | |
+| SLVT share, top channels | at most 32%, at most 12 um | access 3.0% at placement; channels of 11.66 um and a band of 11.88 um | A20; K53 |
 
 Closed since the release:
 
@@ -63,6 +63,17 @@ Closed since the release:
   cases for a configuration write that meets accepted requests, slots
   across a key mask change, register offers dropped by a reset with another
   payload on the bus, and remote answers under load.
+- A lock retry under a request path with space every other cycle is sent
+  30 to 32 cycles after its denial (bound 34) in the access unit's
+  `+test=fairness` run. The arbiter's count of cycles that a waiting retry
+  lost wrapped from seven to zero when a request holding the port's turn
+  took the eighth cycle, and under that load the turn fell on every eighth
+  cycle, so the retry waited 2,632 cycles, until the load stopped.
+- The access unit's own bench catches mutants 24 (one slot's compare of a
+  response's thread bit 3) and 30 (the retry engine's slot order past slot
+  8) with new table and retry cases. Mutant 105 survives as argued in
+  `runs/mutant_survivors.rst`: it writes an idle slot's record, which is
+  written again before it is read.
 - The flat timing step fails on negative setup or hold slack and on any
   port group over its budget, and `make test-checks` shows both failing on
   bad cases.
@@ -76,30 +87,36 @@ Closed since the release:
 
 Open:
 
-- A lock retry under load in the access unit's own bench (`+test=fairness`)
-  is sent only once the load stops. Links are served within their bound.
-  Three RTL variants, one with a retry owed the next turn, gave the same
-  wait, so the cause is not yet found. The access unit is not signed off
-  until it passes.
-- The bench's NODE_ID case of `+test=config_place` was taken out, because
-  the specification allows NODE_ID to change only while no request is in
-  flight. The unit decides local or remote with the NODE_ID of the
-  decision cycle.
-- `gmu_tile` is not routed. Its first global route overflows on every band
-  row at x = 129 to 131 um, where the east units' requests turn west
-  towards the request switch at the crossing. Moving the switch east made
-  it worse (K51, K52, `runs/tile_back_end.rst`).
+- `gmu_tile` is not routed. Its global route still overflows in the band
+  where the east units' requests turn west towards the request switch at
+  the crossing (x = 124 to 130 um). Holding the band to 40% cells past
+  those pins took the first route from 51 edges to 19 and the repaired
+  route from 77 to 11 (K50, K53). Moving the east configuration copy's
+  registers clear of the pins moved the wall with them (K55, K56), and
+  fixing the network port's receive buffers near their pins crowded the
+  strip over the lock partition (K54). Setup after repair is -0.133 ns at
+  SS, on `noc_rx_valid` and lock results into clock gate copies far from
+  their enable logic (`runs/runs.rst`, `runs/tile_back_end.rst`).
+- The access unit's core came out 0.432 um narrower and 2.16 um shorter in
+  A20 than in A19 (85.968 x 82.080 um), so the tile's floorplan, which
+  derives from the footprints, changes with it. The tile runs K53 to K57
+  used A19's views.
 - The access unit still runs the mirroring step, so its layout can differ
-  between runs.
+  between runs. A20's detailed route took 118 minutes against A19's 57.
+- The access bench's `+test=all`, which runs every case in one session and
+  is not one of the sign-off runs, fails 21 checks, because an earlier case
+  leaves slot 127 in a state that a later one does not expect. The bench
+  also exits 0 on BENCH FAIL, so its callers read the verdict line.
 - The tile's `core_` ports read as unbuffered in the electrical check
   (a `tool:` row in `signoff/pending`); `make check-port-nets` stands in.
+  The row could not be tried again, since the tile has no new layout.
 - `make check-layout` counts the tile's four chains that change clock as a
   fault, because the plan has no chain mix the clocks. The tile's 5,576
   flops need the mix to stay within eight chains of 700.
 
-Runs, causes and figures are in `runs/runs.rst`, `runs/tile_back_end.rst`
-and the other records in `runs/`. The status after M3 and after M4 is in
-`runs/status_m3.rst` and `runs/status_m4.rst`.
+Runs, causes and figures are in `runs/runs.rst`, `runs/tile_back_end.rst`,
+`runs/mutant_survivors.rst` and the other records in `runs/`. The status
+after M3 and after M4 is in `runs/status_m3.rst` and `runs/status_m4.rst`.
 
 ## Using the repository
 
