@@ -94,9 +94,11 @@ Open:
   route from 77 to 11 (K50, K53). Moving the east configuration copy's
   registers clear of the pins moved the wall with them (K55, K56), and
   fixing the network port's receive buffers near their pins crowded the
-  strip over the lock partition (K54). Setup after repair is -0.133 ns at
-  SS, on `noc_rx_valid` and lock results into clock gate copies far from
-  their enable logic (`runs/runs.rst`, `runs/tile_back_end.rst`).
+  strip over the lock partition (K54), and reserving 0.15 of M2 and M4
+  instead of 0.2 overflowed more on M6 and M7 (K57). Setup after repair is
+  -0.133 ns at SS, on `noc_rx_valid` into clock gate copies far from their
+  enable logic, through a 139 ps delay cell of the repair's hold step
+  (`runs/runs.rst`, `runs/tile_back_end.rst`).
 - The access unit's core came out 0.432 um narrower and 2.16 um shorter in
   A20 than in A19 (85.968 x 82.080 um), so the tile's floorplan, which
   derives from the footprints, changes with it. The tile runs K53 to K57
