@@ -38,7 +38,7 @@ at 8874345) passes every check of its sign-off (L31, L32). The tile is not
 yet routed on the new RTL, so it has no sign-off, flat timing or handoff.
 The figures below are from those runs, and the bench figures from the tile
 bench at 0f3f1b3 (L33). CI (`.ci/run` on a clean checkout) passed on
-0f3f1b3 (F26).
+1b412cf (F27); later commits change only records and the README.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
