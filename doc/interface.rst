@@ -493,8 +493,10 @@ one thread slot, request and    a request to a LOCK_WAIT slot answers DEFERRED, 
 retry                           goes on
 one slot, late response         taken only when PENDING with its sequence bit, else counted
 the unit's request path         round-robin over the eight links, and a retry only as above.
-                                A request that finds the path full is sent before any other
-                                once the path has space
+                                A request that finds the path full, or finds it held for an
+                                earlier such request, keeps its place. Such requests are sent
+                                in the order in which they were first held back, each before
+                                any other request, once the path has space
 the lock lanes                  units 0 and 1 use op lane 0. Units 2 and 3 and network
                                 requests use op lane 1, round-robin. An answer leaves on the
                                 lowest free of three result lanes, whatever its op's lane

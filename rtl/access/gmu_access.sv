@@ -92,6 +92,7 @@ module gmu_access
   logic                              turn_valid;
   logic                              turn_retry;
   logic [2:0]                        turn_core;
+  logic                              retry_claimed;
   logic [CORES-1:0]                  answer_valid;
   logic [3:0]                        answer_status;
   logic [63:0]                       answer_data;
@@ -252,6 +253,7 @@ module gmu_access
     .turn_valid         (turn_valid),
     .turn_retry         (turn_retry),
     .turn_core          (turn_core),
+    .retry_claimed      (retry_claimed),
     .answer_valid       (answer_valid),
     .answer_status      (answer_status),
     .answer_data        (answer_data),
@@ -282,7 +284,7 @@ module gmu_access
     .wait_entered  (wait_entered),
     .retry_sent    (retry_sent),
     .sent_slot     (sent_slot),
-    .turn          (turn_valid & turn_retry),
+    .claimed       (retry_claimed),
     .retry_request (retry_request),
     .retry_grant   (retry_grant),
     .retry_slot    (retry_slot)

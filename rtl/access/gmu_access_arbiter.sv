@@ -36,9 +36,11 @@ module gmu_access_arbiter
   assign retry_turn = ~|link_request | (&waited_q);
 
   // Serve the holder of the request port's turn first, and leave the
-  // round-robin order where it was
+  // round-robin order where it was. While the holder is not asking, the
+  // others go on as usual, so that a decision that must wait behind the
+  // holder takes its own claim.
   assign turn_link = {CORES{turn_valid & ~turn_retry}} & (CORES'(1) << turn_core) & link_request;
-  assign retry_grant = retry_request & (turn_valid ? turn_retry : retry_turn);
+  assign retry_grant = retry_request & ((turn_valid & turn_retry) | (~(|turn_link) & retry_turn));
   assign link_grant = retry_grant ? '0 : (|turn_link) ? turn_link : round_robin;
 
   always_ff @(posedge clk) begin

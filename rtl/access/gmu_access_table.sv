@@ -24,6 +24,7 @@ module gmu_access_table
   output logic                  turn_valid,
   output logic                  turn_retry,
   output logic [2:0]            turn_core,
+  output logic                  retry_claimed,
   output logic [CORES-1:0]      answer_valid,
   output logic [3:0]            answer_status,
   output logic [63:0]           answer_data,
@@ -294,11 +295,12 @@ module gmu_access_table
     end
   end
 
-  // Drop a decision that finds the request port full, so that its link
-  // asks again. The first one dropped for want of space takes the turn,
-  // and no other decision may send a request until it has gone. Without
-  // the turn, a link whose decisions keep landing on full cycles would
-  // wait for ever while the port has space every other cycle.
+  // Drop a decision that finds the request port full, or that needs the
+  // port while another decision holds its turn, so that its link asks
+  // again. Every dropped decision keeps a claim in the order it was first
+  // dropped, and the oldest claim holds the turn until it goes. A decision
+  // that lost its place would wait again behind the links, however long the
+  // port stays busy.
   assign turn_holder = turn_valid & (stage_retry_q ? turn_retry : ~turn_retry & turn_core == stage_core);
   assign go = ~needs_request | (request_space & (~turn_valid | turn_holder));
   assign dropped = needs_request & ~go;
@@ -309,22 +311,18 @@ module gmu_access_table
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      turn_valid <= 1'b0;
-    end else if (stage_valid_q & turn_holder & go) begin
-      turn_valid <= 1'b0;
-    end else if (dropped & ~turn_valid) begin
-      turn_valid <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (dropped & ~turn_valid) begin
-      turn_retry <= stage_retry_q;
-      turn_core <= stage_core;
-    end
-  end
+  gmu_access_claims u_claims (
+    .clk              (clk),
+    .reset_n          (reset_n),
+    .decision_valid   (stage_valid_q),
+    .decision_retry   (stage_retry_q),
+    .decision_core    (stage_core),
+    .decision_dropped (dropped),
+    .turn_valid       (turn_valid),
+    .turn_retry       (turn_retry),
+    .turn_core        (turn_core),
+    .retry_claimed    (retry_claimed)
+  );
 
   // Build the request
   always_comb begin
