@@ -5,6 +5,7 @@
     "rtl/common/gmu_sync2.sv",
     "rtl/access/gmu_access.sv",
     "rtl/access/gmu_access_arbiter.sv",
+    "rtl/access/gmu_access_claims.sv",
     "rtl/access/gmu_access_first_set.sv",
     "rtl/access/gmu_access_link.sv",
     "rtl/access/gmu_access_picker.sv",

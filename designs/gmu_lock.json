@@ -32,6 +32,7 @@
     "files": [
       "rtl/access/gmu_access.sv",
       "rtl/access/gmu_access_arbiter.sv",
+      "rtl/access/gmu_access_claims.sv",
       "rtl/access/gmu_access_first_set.sv",
       "rtl/access/gmu_access_link.sv",
       "rtl/access/gmu_access_picker.sv",
