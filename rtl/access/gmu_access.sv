@@ -92,6 +92,9 @@ module gmu_access
   logic                              turn_valid;
   logic                              turn_retry;
   logic [2:0]                        turn_core;
+  logic                              next_valid;
+  logic                              next_retry;
+  logic [2:0]                        next_core;
   logic                              retry_claimed;
   logic [CORES-1:0]                  answer_valid;
   logic [3:0]                        answer_status;
@@ -227,6 +230,10 @@ module gmu_access
     .turn_valid    (turn_valid),
     .turn_retry    (turn_retry),
     .turn_core     (turn_core),
+    .next_valid    (next_valid),
+    .next_retry    (next_retry),
+    .next_core     (next_core),
+    .request_space (request_space),
     .link_request  (link_held),
     .retry_request (retry_request),
     .link_grant    (link_grant),
@@ -253,6 +260,9 @@ module gmu_access
     .turn_valid         (turn_valid),
     .turn_retry         (turn_retry),
     .turn_core          (turn_core),
+    .next_valid         (next_valid),
+    .next_retry         (next_retry),
+    .next_core          (next_core),
     .retry_claimed      (retry_claimed),
     .answer_valid       (answer_valid),
     .answer_status      (answer_status),

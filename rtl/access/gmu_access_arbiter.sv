@@ -8,6 +8,10 @@ module gmu_access_arbiter
   input  logic             turn_valid,
   input  logic             turn_retry,
   input  logic [2:0]       turn_core,
+  input  logic             next_valid,
+  input  logic             next_retry,
+  input  logic [2:0]       next_core,
+  input  logic             request_space,
   input  logic [CORES-1:0] link_request,
   input  logic             retry_request,
   output logic [CORES-1:0] link_grant,
@@ -22,6 +26,13 @@ module gmu_access_arbiter
   logic [2:0]       waited_q;
   logic             retry_turn;
   logic [CORES-1:0] turn_link;
+  logic             turn_retry_asks;
+  logic             turn_asks;
+  logic [CORES-1:0] next_link;
+  logic             next_retry_asks;
+  logic [CORES-1:0] claim_link;
+  logic             claim_retry;
+  logic             claim_asks;
 
   // Pick the first link after the last winner
   assign masked = link_request & after_last_q;
@@ -36,19 +47,28 @@ module gmu_access_arbiter
   assign retry_turn = ~|link_request | (&waited_q);
 
   // Serve the holder of the request port's turn first, and leave the
-  // round-robin order where it was. While the holder is not asking, the
-  // others go on as usual, so that a decision that must wait behind the
-  // holder takes its own claim.
+  // round-robin order where it was. While the port has space, the claim
+  // after the holder goes next, so that claims can go in consecutive cycles.
+  // Otherwise the others go on as usual while the holder is not asking: an
+  // answer that needs no request is given, and a decision that must wait
+  // behind the holder takes its own claim.
   assign turn_link = {CORES{turn_valid & ~turn_retry}} & (CORES'(1) << turn_core) & link_request;
-  assign retry_grant = retry_request & ((turn_valid & turn_retry) | (~(|turn_link) & retry_turn));
-  assign link_grant = retry_grant ? '0 : (|turn_link) ? turn_link : round_robin;
+  assign turn_retry_asks = turn_valid & turn_retry & retry_request;
+  assign turn_asks = (|turn_link) | turn_retry_asks;
+  assign next_link = {CORES{request_space & next_valid & ~next_retry}} & (CORES'(1) << next_core) & link_request;
+  assign next_retry_asks = request_space & next_valid & next_retry & retry_request;
+  assign claim_link = turn_asks ? turn_link : next_link;
+  assign claim_retry = turn_asks ? turn_retry_asks : next_retry_asks;
+  assign claim_asks = turn_asks | (|next_link) | next_retry_asks;
+  assign retry_grant = claim_asks ? claim_retry : retry_request & retry_turn;
+  assign link_grant = claim_asks ? claim_link : retry_grant ? '0 : round_robin;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       after_last_q <= '1;
       waited_q <= '0;
     end else begin
-      if ((|link_grant) & ~(|turn_link)) begin
+      if ((|link_grant) & ~claim_asks) begin
         after_last_q <= ~((link_grant << 1) - 1'b1);
       end
       if (retry_request & ~retry_grant) begin

@@ -13,6 +13,9 @@ module gmu_access_claims
   output logic       turn_valid,
   output logic       turn_retry,
   output logic [2:0] turn_core,
+  output logic       next_valid,
+  output logic       next_retry,
+  output logic [2:0] next_core,
   output logic       retry_claimed
 );
 
@@ -76,10 +79,15 @@ module gmu_access_claims
     end
   end
 
-  // Give the turn to the oldest claim
+  // Give the turn to the oldest claim, and name the one after it, which the
+  // arbiter serves while the oldest decides, so that claims can go in
+  // consecutive cycles
   assign turn_valid = valid_q[0];
   assign turn_retry = entry_q[0][3];
   assign turn_core = entry_q[0][2:0];
+  assign next_valid = valid_q[1];
+  assign next_retry = entry_q[1][3];
+  assign next_core = entry_q[1][2:0];
   assign retry_claimed = |waiting_retry;
 
 `ifndef SYNTHESIS

@@ -24,6 +24,9 @@ module gmu_access_table
   output logic                  turn_valid,
   output logic                  turn_retry,
   output logic [2:0]            turn_core,
+  output logic                  next_valid,
+  output logic                  next_retry,
+  output logic [2:0]            next_core,
   output logic                  retry_claimed,
   output logic [CORES-1:0]      answer_valid,
   output logic [3:0]            answer_status,
@@ -321,6 +324,9 @@ module gmu_access_table
     .turn_valid       (turn_valid),
     .turn_retry       (turn_retry),
     .turn_core        (turn_core),
+    .next_valid       (next_valid),
+    .next_retry       (next_retry),
+    .next_core        (next_core),
     .retry_claimed    (retry_claimed)
   );
 
