@@ -95,7 +95,6 @@ module gmu_access
   logic                              next_valid;
   logic                              next_retry;
   logic [2:0]                        next_core;
-  logic                              retry_claimed;
   logic [CORES-1:0]                  answer_valid;
   logic [3:0]                        answer_status;
   logic [63:0]                       answer_data;
@@ -263,7 +262,6 @@ module gmu_access
     .next_valid         (next_valid),
     .next_retry         (next_retry),
     .next_core          (next_core),
-    .retry_claimed      (retry_claimed),
     .answer_valid       (answer_valid),
     .answer_status      (answer_status),
     .answer_data        (answer_data),
@@ -294,7 +292,6 @@ module gmu_access
     .wait_entered  (wait_entered),
     .retry_sent    (retry_sent),
     .sent_slot     (sent_slot),
-    .claimed       (retry_claimed),
     .retry_request (retry_request),
     .retry_grant   (retry_grant),
     .retry_slot    (retry_slot)

@@ -10,7 +10,6 @@ module gmu_access_retry
   input  logic             wait_entered,
   input  logic             retry_sent,
   input  logic [6:0]       sent_slot,
-  input  logic             claimed,
 
   output logic             retry_request,
   input  logic             retry_grant,
@@ -72,7 +71,7 @@ module gmu_access_retry
   end
 
   // Hold off while a retry is still deciding, to avoid a second retry of the
-  // same slot. A retry with a claim on the request port has waited already.
-  assign retry_request = candidate_valid_q & ((elapsed_q >= backoff) | claimed) & ~in_stage_q;
+  // same slot
+  assign retry_request = candidate_valid_q & (elapsed_q >= backoff) & ~in_stage_q;
 
 endmodule

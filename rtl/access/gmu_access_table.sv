@@ -27,7 +27,6 @@ module gmu_access_table
   output logic                  next_valid,
   output logic                  next_retry,
   output logic [2:0]            next_core,
-  output logic                  retry_claimed,
   output logic [CORES-1:0]      answer_valid,
   output logic [3:0]            answer_status,
   output logic [63:0]           answer_data,
@@ -321,13 +320,13 @@ module gmu_access_table
     .decision_retry   (stage_retry_q),
     .decision_core    (stage_core),
     .decision_dropped (dropped),
+    .wait_entered     (enter_wait),
     .turn_valid       (turn_valid),
     .turn_retry       (turn_retry),
     .turn_core        (turn_core),
     .next_valid       (next_valid),
     .next_retry       (next_retry),
-    .next_core        (next_core),
-    .retry_claimed    (retry_claimed)
+    .next_core        (next_core)
   );
 
   // Build the request
