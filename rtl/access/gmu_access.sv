@@ -92,6 +92,9 @@ module gmu_access
   logic                              turn_valid;
   logic                              turn_retry;
   logic [2:0]                        turn_core;
+  logic                              next_valid;
+  logic                              next_retry;
+  logic [2:0]                        next_core;
   logic [CORES-1:0]                  answer_valid;
   logic [3:0]                        answer_status;
   logic [63:0]                       answer_data;
@@ -226,6 +229,10 @@ module gmu_access
     .turn_valid    (turn_valid),
     .turn_retry    (turn_retry),
     .turn_core     (turn_core),
+    .next_valid    (next_valid),
+    .next_retry    (next_retry),
+    .next_core     (next_core),
+    .request_space (request_space),
     .link_request  (link_held),
     .retry_request (retry_request),
     .link_grant    (link_grant),
@@ -252,6 +259,9 @@ module gmu_access
     .turn_valid         (turn_valid),
     .turn_retry         (turn_retry),
     .turn_core          (turn_core),
+    .next_valid         (next_valid),
+    .next_retry         (next_retry),
+    .next_core          (next_core),
     .answer_valid       (answer_valid),
     .answer_status      (answer_status),
     .answer_data        (answer_data),
@@ -282,7 +292,6 @@ module gmu_access
     .wait_entered  (wait_entered),
     .retry_sent    (retry_sent),
     .sent_slot     (sent_slot),
-    .turn          (turn_valid & turn_retry),
     .retry_request (retry_request),
     .retry_grant   (retry_grant),
     .retry_slot    (retry_slot)
