@@ -798,6 +798,13 @@ every run at 8 banks.
        moves their granules, each reissue answered from the slot, and a
        reissue at another global address with the old scrambled place
        answered ERROR
+   * - ``+test=retry_wait``
+     - a remote LOCK on every unit denied 20 times while threads 0 to 14 of
+       every core lock and unlock locks of their own in the banks of their
+       op lane, about two lock ops per cycle. Each retry must leave within
+       ``BACKOFF`` + 40 cycles of its denial and each lock op must be
+       answered within 66 cycles. The run is listed in ``tb/bench.mk`` only,
+       because the sign-off bench takes twelve runs at most
 
 Random runs with mixed ops on every core add to these. The lock partition
 also has a bench of its own, which tests the bank mapping, the pipeline and

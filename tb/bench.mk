@@ -39,7 +39,8 @@ RUNS ?= +test=workload \
         +test=remote \
         +test=model_cases \
         +test=random+seed=1 \
-        +test=random+seed=2
+        +test=random+seed=2 \
+        +test=retry_wait
 
 .PHONY: all build run
 all: run

@@ -541,6 +541,11 @@ module gmu_tile_tb;
   longint     retry_flits;
   int         retry_gap_limit;
   longint     last_retry_at [SLOTS];
+  int         request_flits_of [SLOTS];
+  int         unit_retries [UNITS];
+  int         unit_retry_wait_worst [UNITS];
+  int         retry_wait_limit;
+  int         unit_retries_late [UNITS];
 
   logic [6:0] remote_node [REMOTE_THREADS];
   bit         remote_busy [REMOTE_THREADS];
@@ -628,12 +633,24 @@ module gmu_tile_tb;
     flit_t  unlock;
     int     i;
     int     s;
+    int     waited;
     longint due;
     tx_seen[vc]++;
     if (vc == VC_REQ) begin
       s = slot_index(int'(f.tag_unit), int'(f.tag_core), int'(f.tag_thread));
+      request_flits_of[s]++;
       if (ref_model.slot[s].state == SLOT_LOCK_WAIT) begin
         retry_flits++;
+
+        // Time the retry from the denial that put its slot into LOCK_WAIT
+        waited = int'(cycle - ref_model.slot[s].denied_at);
+        unit_retries[f.tag_unit]++;
+        if (waited > unit_retry_wait_worst[f.tag_unit]) unit_retry_wait_worst[f.tag_unit] = waited;
+        if (retry_wait_limit > 0 && waited > retry_wait_limit) begin
+          unit_retries_late[f.tag_unit]++;
+          progress($sformatf("retry of slot %0d sent %0d cycles after its denial, more than %0d", s, waited,
+                             retry_wait_limit));
+        end
         if (retry_gap_limit > 0 && last_retry_at[s] > 0 && cycle - last_retry_at[s] > longint'(retry_gap_limit)) begin
           fail($sformatf("noc_tx: retry of slot %0d came %0d cycles after the one before, more than %0d", s,
                          cycle - last_retry_at[s], retry_gap_limit));
@@ -1462,7 +1479,16 @@ module gmu_tile_tb;
     remote_retry_gap = 24;
     remote_denials = 0;
     remote_trylock_unlocks = 1'b0;
-    for (int s = 0; s < SLOTS; s++) last_retry_at[s] = 0;
+    for (int s = 0; s < SLOTS; s++) begin
+      last_retry_at[s] = 0;
+      request_flits_of[s] = 0;
+    end
+    for (int u = 0; u < UNITS; u++) begin
+      unit_retries[u] = 0;
+      unit_retry_wait_worst[u] = 0;
+      unit_retries_late[u] = 0;
+    end
+    retry_wait_limit = 0;
     ref_model.inbound_age_limit = 0;
     rx_turn = 0;
     tile_saw_both = 1'b0;
@@ -1582,6 +1608,7 @@ module gmu_tile_tb;
       "remote":      test_remote();
       "model_cases": test_model_cases();
       "random":      test_random();
+      "retry_wait":  test_retry_wait();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
     wait_until_idle("the end of the run", 3000);

@@ -2445,3 +2445,193 @@
     expect_remote(R, FOP_UNLOCK, lock_b, FST_OK, "case 9, remote UNLOCK B");
     expect_no_drops("case 9");
   endtask
+
+  // ---------------------------------------------------------------------------
+  // Lock retries on a loaded request path
+
+  // Thread 15 of core 0 of every unit locks a lock that another owner holds at node 1. Node 1 denies the request
+  // flit and each retry 2 cycles after it leaves, RETRY_DENIALS times, and then grants. Meanwhile threads 0 to 14
+  // of every core lock and unlock locks of their own at this node, in the banks of their unit's op lane, and every
+  // core offers its next request in the cycle after each response. The lock partition then answers about two ops
+  // per cycle, one per lane, so the request path of each unit has space about every other cycle.
+  //
+  // A retry is timed from its denial at noc_rx to its flit at noc_tx. With idle links that is BACKOFF plus a fixed
+  // part, the denial's way into the slot and the retry's way out, which the idle phase measures. Under load the
+  // retry may lose seven cycles to the links, then finds space at most two cycles later and goes before any other
+  // request, and meets at most the other three units' flits at the network port, 12 cycles in all. The margin of
+  // 40 cycles over BACKOFF covers the fixed part, those 12 cycles and as much again.
+  //
+  // A lock op of threads 0 to 14 waits at the request path for the seven other links and one retry at one grant in
+  // two cycles (18), and in its bank for the other 15 ops of its lane, each of which writes, at two cycles per op
+  // (30). Its answer may queue behind those of the other seven links of its unit (7). With the uncontended 11
+  // cycles that makes LOCK_OP_BOUND.
+  localparam int RETRY_DENIALS = 20;
+  localparam int RETRY_WAIT_MARGIN = 40;
+  localparam int RETRY_LOST_CYCLES = 2000;
+  localparam int LOCK_OP_BOUND = GRANT_LATENCY_LIMIT + 18 + 30 + 7;
+
+  // Lock and unlock a lock of thread t of core k. Each thread has a row that at most one other thread shares, so no
+  // set ever holds more than two of these locks.
+  function automatic void push_lane_lock(int k, int t, int n);
+    int           index;
+    int           first_bank;
+    int           lane_banks;
+    int           quotient;
+    request_t     req;
+    instruction_t ins;
+    index = k * 15 + t;
+    first_bank = (k / CORES_PER_UNIT < 2) ? 0 : gmu_pkg::LOCK_BANKS / 2;
+    lane_banks = (k / CORES_PER_UNIT < 2) ? gmu_pkg::LOCK_BANKS / 2 : gmu_pkg::LOCK_BANKS - gmu_pkg::LOCK_BANKS / 2;
+    quotient = gmu_pkg::LOCK_BANKS * (4 * index + n % 4) + first_bank + (index + n) % lane_banks;
+    req = stim.local_request(OP_LOCK, t, 3, stim.lock_byte(index % 256, quotient));
+    ins = stim.run(req, ST_GRANTED, ST_GRANTED);
+    ins.measure = 1'b1;
+    push(k, t, ins);
+    req.op = OP_UNLOCK;
+    ins = stim.run(req, ST_OK, ST_OK);
+    ins.measure = 1'b1;
+    push(k, t, ins);
+  endfunction
+
+  // One lock of thread 15 of core 0 of every unit through a number of denials, with or without the lane load
+  task automatic retry_phase(bit loaded, int denials, string what, output int worst);
+    longint   key [UNITS];
+    int       slot [UNITS];
+    int       retries_before [UNITS];
+    bit       freed [UNITS];
+    int       pairs [CORES][THREADS];
+    int       open_wait;
+    int       retries;
+    bit       done;
+    string    lost_text;
+    longint   start;
+    longint   answers_before;
+    real      rate;
+    request_t req;
+
+    progress($sformatf("%s: a remote LOCK on every unit denied %0d times", what, denials));
+    for (int u = 0; u < UNITS; u++) begin
+      slot[u] = slot_index(u, 0, 15);
+      key[u] = memory_key(7'd1, stim.lock_byte(66, u) >> 3);
+      ref_model.remote_lock[key[u]] = 16'hcafe;
+      freed[u] = 1'b0;
+      request_flits_of[slot[u]] = 0;
+      unit_retry_wait_worst[u] = 0;
+      unit_retries_late[u] = 0;
+      retries_before[u] = unit_retries[u];
+      req = stim.make_request(OP_LOCK, 15, 3, stim.address_at(1, stim.lock_byte(66, u)), 0);
+      push(u * CORES_PER_UNIT, 15, stim.run(req, ST_GRANTED, ST_DEFERRED));
+      req.op = OP_UNLOCK;
+      push(u * CORES_PER_UNIT, 15, stim.run(req, ST_OK, ST_DEFERRED));
+    end
+    for (int k = 0; k < CORES; k++) begin
+      for (int t = 0; t < 15; t++) begin
+        pairs[k][t] = 0;
+        if (loaded) begin
+          push_lane_lock(k, t, 0);
+          pairs[k][t] = 1;
+        end
+      end
+    end
+    grant_latency_worst = 0;
+    grant_latency_samples = 0;
+    answers_before = lock_answer_count;
+    start = cycle;
+
+    // Grant once each lock has been denied often enough, and keep the lanes loaded until every unit is granted
+    lost_text = "";
+    do begin
+      step();
+      done = 1'b1;
+      for (int u = 0; u < UNITS; u++) begin
+        if (request_flits_of[slot[u]] >= denials && !freed[u]) begin
+          ref_model.remote_lock.delete(key[u]);
+          freed[u] = 1'b1;
+        end
+        if (ref_model.slot[slot[u]].state == SLOT_LOCK_WAIT) begin
+          open_wait = int'(cycle - ref_model.slot[slot[u]].denied_at);
+          if (open_wait > RETRY_LOST_CYCLES && lost_text == "") begin
+            lost_text = $sformatf("%s: the retry of unit %0d slot %0d had not left %0d cycles after its denial", what,
+                                  u, slot[u], open_wait);
+            if (open_wait > unit_retry_wait_worst[u]) unit_retry_wait_worst[u] = open_wait;
+            unit_retries_late[u]++;
+          end
+        end
+        if (thread_program[u * CORES_PER_UNIT][15].size() != 0) done = 1'b0;
+      end
+      if (loaded && !done) begin
+        for (int k = 0; k < CORES; k++) begin
+          for (int t = 0; t < 15; t++) begin
+            if (thread_program[k][t].size() < 2) begin
+              push_lane_lock(k, t, pairs[k][t]);
+              pairs[k][t]++;
+            end
+          end
+        end
+      end
+    end while (!done && lost_text == "" && failure == "");
+    rate = real'(lock_answer_count - answers_before) / real'(cycle - start);
+    progress($sformatf("%s: %0d cycles, %0.3f lock answers per cycle", what, cycle - start, rate));
+    if (lost_text == "") wait_until_idle(what, 3000);
+
+    worst = 0;
+    retries = 0;
+    for (int u = 0; u < UNITS; u++) begin
+      progress($sformatf("%s: unit %0d sent %0d retries, the worst %0d cycles after its denial", what, u,
+                         unit_retries[u] - retries_before[u], unit_retry_wait_worst[u]));
+      if (unit_retry_wait_worst[u] > worst) worst = unit_retry_wait_worst[u];
+      retries += unit_retries[u] - retries_before[u];
+    end
+    if (loaded) begin
+      for (int u = 0; u < UNITS; u++) begin
+        $display("FIGURE retry_wait_unit%0d %0d", u, unit_retry_wait_worst[u]);
+      end
+      $display("FIGURE retries %0d", retries);
+      $display("FIGURE retry_load_lock_rate %0.3f", rate);
+      $display("FIGURE retry_load_lock_op_worst %0d", grant_latency_worst);
+      count("lock op latency under retries");
+      if (grant_latency_worst > LOCK_OP_BOUND) begin
+        fail($sformatf("%s: a lock op of threads 0 to 14 was answered %0d cycles after its acceptance, the bound is %0d",
+                       what, grant_latency_worst, LOCK_OP_BOUND));
+      end
+    end
+
+    // Check that every denial was retried, and in time under load
+    if (lost_text != "") fail(lost_text);
+    for (int u = 0; u < UNITS; u++) begin
+      count("retries per unit");
+      if (unit_retries[u] - retries_before[u] != denials) begin
+        fail($sformatf("%s: unit %0d sent %0d retries for %0d denials", what, u, unit_retries[u] - retries_before[u],
+                       denials));
+      end
+      count("retry wait");
+      if (unit_retries_late[u] != 0) begin
+        fail($sformatf("%s: unit %0d sent %0d retries more than BACKOFF + %0d = %0d cycles after their denials, the worst after %0d",
+                       what, u, unit_retries_late[u], RETRY_WAIT_MARGIN, retry_wait_limit, unit_retry_wait_worst[u]));
+      end
+    end
+  endtask
+
+  task automatic test_retry_wait();
+    int idle_worst;
+    int worst;
+
+    configure(0, 1, 16, 1'b0);
+    wait_lock_clear();
+    latency_min = 2;
+    latency_max = 2;
+    offer_gap_percent = 0;
+    rsp_ready_percent = 100;
+    wait_timeout = RETRY_DENIALS * RETRY_LOST_CYCLES;
+    cycle_limit = cycle + 4 * RETRY_DENIALS * RETRY_LOST_CYCLES;
+
+    // Idle links, for the fixed part of the wait
+    retry_phase(1'b0, 2, "idle links", idle_worst);
+    $display("FIGURE retry_wait_idle %0d", idle_worst);
+
+    // Every lane loaded
+    retry_wait_limit = int'(ref_model.cfg.backoff) + RETRY_WAIT_MARGIN;
+    retry_phase(1'b1, RETRY_DENIALS, "loaded lanes", worst);
+    retry_wait_limit = 0;
+    wait_timeout = 3000;
+  endtask
