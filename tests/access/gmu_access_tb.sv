@@ -1886,6 +1886,8 @@ module gmu_access_tb;
             $sformatf("retry %0d under load sent %0d cycles after its denial, %0d with idle links, the bound is %0d",
                       i, retry_gaps[i], idle_gap, idle_gap + 14));
     end
+    fairness_shared_lane(idle_gap);
+
     deny_left = 0;
     deny_slot = '1;
     auto_tile = 1'b0;
@@ -1894,6 +1896,152 @@ module gmu_access_tb;
     end
     sent.delete();
     reset_unit();
+  endtask
+
+  // The unit shares its lock lane with a partner unit that offers an op in FAIR_PARTNER_PERCENT of the cycles, and
+  // the lane takes the two round-robin. The request path then has space in about three cycles of five, never two
+  // cycles running without, and in no regular pattern. Threads 0 to 14 of every link lock and unlock locks of
+  // their own, and a LOCK of core 7 thread 15 is denied FAIR_DENIALS times.
+  //
+  // After BACKOFF a waiting retry loses at most seven cycles to the links. Once held back it keeps its place
+  // behind at most the eight links' held-back decisions, which go one at a time at two cycles or less each, and
+  // then waits at most two cycles itself: 25 cycles over the wait with idle links.
+  localparam int FAIR_PARTNER_PERCENT = 85;
+  localparam int FAIR_DENIALS = 20;
+  localparam int FAIR_LANE_MARGIN = 7 + 8 * 2 + 2;
+
+  task automatic fairness_shared_lane(int idle_gap);
+    int          served [CORES];
+    int          worst [CORES];
+    int          worst_gap;
+    int          ready_cycles;
+    int          start;
+    logic [47:0] lock_address;
+    bit          sharing;
+    bit          granted;
+
+    $display("test: a lock retry while the request path has space in about three cycles of five, irregularly");
+
+    // Drive the path's space as the lane partner leaves it
+    sharing = 1'b1;
+    ready_cycles = 0;
+    fork
+      begin
+        automatic bit partner_turn = 1'b0;
+        automatic bit partner_wants;
+        while (sharing) begin
+          @(negedge clk);
+          partner_wants = $urandom_range(0, 99) < FAIR_PARTNER_PERCENT;
+          if (partner_wants && partner_turn) begin
+            req_ready = 1'b0;
+            partner_turn = 1'b0;
+          end else begin
+            req_ready = 1'b1;
+            partner_turn = partner_wants;
+            ready_cycles++;
+          end
+        end
+        req_ready = 1'b1;
+      end
+    join_none
+
+    // Load every link, with one lock on core 7 denied FAIR_DENIALS times
+    lock_address = find_address(1'b1, 2'd3);
+    deny_slot = 7'd127;
+    deny_left = FAIR_DENIALS;
+    retry_gaps.delete();
+    load_running = 1'b1;
+    granted = 1'b0;
+    finished = 0;
+    start = cycle;
+    for (int c = 0; c < CORES; c++) begin
+      automatic int core = c;
+      fork
+        begin
+          automatic logic [47:0] addresses [15];
+          automatic answer_t     got;
+          automatic int          asked;
+          automatic int          waited;
+          automatic int          n = 0;
+          automatic bit          locked = 1'b0;
+          automatic bit          asked_lock = 1'b0;
+          for (int t = 0; t < 15; t++) begin
+            addresses[t] = find_address(1'b1, 2'd3);
+          end
+          served[core] = 0;
+          worst[core] = 0;
+          @(negedge clk);
+          while (load_running) begin
+            automatic int t = (n / 2) % 15;
+
+            // Core 7 locks once through the denials, and takes the grant when its thread is named
+            if (core == 7 && n == 10 && !asked_lock) begin
+              issue(core, OP_LOCK, 4'd15, 2'd3, lock_address, '0, 1'b1);
+              wait_answer(core, got);
+              check(got.status == ST_DEFERRED, $sformatf("lock on a shared lane answered %0d", got.status));
+              asked_lock = 1'b1;
+            end else if (core == 7 && asked_lock && !locked && core_next_valid[7] && core_next_tid[28 +: 4] == 4'd15) begin
+              issue(core, OP_LOCK, 4'd15, 2'd3, lock_address, '0, 1'b1);
+              wait_answer(core, got);
+              check(got.status == ST_GRANTED, $sformatf("lock reissue on a shared lane answered %0d", got.status));
+              locked = 1'b1;
+              granted = 1'b1;
+            end else begin
+              issue(core, (n % 2 == 0) ? OP_LOCK : OP_UNLOCK, 4'(t), 2'd3, addresses[t], '0, 1'b1);
+              asked = cycle;
+              while (answers[core].size() == 0 && cycle - asked < 4000) begin
+                @(negedge clk);
+              end
+              waited = cycle - asked;
+              worst[core] = (waited > worst[core]) ? waited : worst[core];
+              if (answers[core].size() == 0) begin
+                check(1'b0, $sformatf("core %0d got no answer in %0d cycles", core, waited));
+                break;
+              end
+              got = answers[core].pop_front();
+              served[core]++;
+              check(got.status == ST_GRANTED, $sformatf("core %0d thread %0d lock op on a shared lane answered %0d",
+                                                        core, t, got.status));
+              n++;
+            end
+          end
+          finished++;
+        end
+      join_none
+    end
+
+    // Keep the load on until the lock is granted
+    while (!granted && cycle - start < 20 * FAIR_LOAD_CYCLES) begin
+      @(negedge clk);
+    end
+    check(granted, $sformatf("lock on a shared lane granted within %0d cycles", 20 * FAIR_LOAD_CYCLES));
+    load_running = 1'b0;
+    while (finished < CORES) begin
+      @(negedge clk);
+    end
+    $display("  the request path had space in %0d of %0d cycles", ready_cycles, cycle - start);
+    sharing = 1'b0;
+    repeat (4) @(negedge clk);
+
+    // Check the retries and the links
+    for (int c = 0; c < CORES; c++) begin
+      $display("  core %0d: %0d lock ops answered, worst wait %0d cycles", c, served[c], worst[c]);
+      check(worst[c] <= FAIR_WAIT_LIMIT, $sformatf("core %0d waited %0d cycles for a lock op on a shared lane, the bound is %0d",
+                                                  c, worst[c], FAIR_WAIT_LIMIT));
+    end
+    worst_gap = 0;
+    foreach (retry_gaps[i]) begin
+      worst_gap = (retry_gaps[i] > worst_gap) ? retry_gaps[i] : worst_gap;
+    end
+    $display("  lock retries %s cycles after their denials on a shared lane", gap_text());
+    $display("FIGURE fair_lane_retry_worst %0d", worst_gap);
+    check(retry_gaps.size() == FAIR_DENIALS, $sformatf("%0d retries of a lock denied %0d times on a shared lane",
+                                                      retry_gaps.size(), FAIR_DENIALS));
+    foreach (retry_gaps[i]) begin
+      check(retry_gaps[i] <= idle_gap + FAIR_LANE_MARGIN,
+            $sformatf("retry %0d on a shared lane sent %0d cycles after its denial, %0d with idle links, the bound is %0d",
+                      i, retry_gaps[i], idle_gap, idle_gap + FAIR_LANE_MARGIN));
+    end
   endtask
 
   task automatic end_run();
