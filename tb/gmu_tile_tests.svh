@@ -2456,10 +2456,11 @@
   // per cycle, one per lane, so the request path of each unit has space about every other cycle.
   //
   // A retry is timed from its denial at noc_rx to its flit at noc_tx. With idle links that is BACKOFF plus a fixed
-  // part, the denial's way into the slot and the retry's way out, which the idle phase measures. Under load the
-  // retry may lose seven cycles to the links, then finds space at most two cycles later and goes before any other
-  // request, and meets at most the other three units' flits at the network port, 12 cycles in all. The margin of
-  // 40 cycles over BACKOFF covers the fixed part, those 12 cycles and as much again.
+  // part, the denial's way into the slot and the retry's way out, which the idle phase measures (8 cycles). Under
+  // load the retry may lose seven cycles to the links. Once held back it keeps its place behind at most the eight
+  // links' held-back requests, at two cycles or less each, waits at most two cycles itself, and meets at most the
+  // other three units' flits at the network port, 28 cycles in all. The margin of 40 cycles over BACKOFF covers
+  // the fixed part and those 28 cycles.
   //
   // A lock op of threads 0 to 14 waits at the request path for the seven other links and one retry at one grant in
   // two cycles (18), and in its bank for the other 15 ops of its lane, each of which writes, at two cycles per op
