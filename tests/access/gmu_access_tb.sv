@@ -853,6 +853,72 @@ module gmu_access_tb;
     expect_answer(6, ST_OK, 4'd5, '0, "yield reissue");
   endtask
 
+  // Two loads fill the request path, then five more are held back one after another and asked again while the
+  // path stays full. The held loads must leave in the order they were first held back, after the first two.
+  task automatic test_held_order();
+    int          order [7] = '{6, 1, 4, 0, 7, 2, 5};
+    logic [47:0] addresses [7];
+    request_t    r;
+    int          count;
+
+    $display("test: held requests keep their order on a full request path");
+    for (int i = 0; i < 7; i++) begin
+      addresses[i] = find_address(1'b0, 2'd3);
+    end
+    sent.delete();
+    req_ready = 1'b0;
+
+    // Offer the loads a few cycles apart
+    for (int i = 0; i < 7; i++) begin
+      issue(order[i], OP_LOAD, 4'd9, 2'd3, addresses[i], '0);
+      repeat (3) @(negedge clk);
+    end
+
+    // Keep the path full while the held loads ask again
+    repeat (60) @(negedge clk);
+    count = 0;
+    for (int i = 0; i < 7; i++) begin
+      count += answers[order[i]].size();
+    end
+    check(count == 2 && sent.size() == 0, $sformatf("%0d answers and %0d requests while the path is full",
+                                                     count, sent.size()));
+
+    // Release the path and check the order
+    req_ready = 1'b1;
+    repeat (30) @(negedge clk);
+    check(sent.size() == 7, $sformatf("%0d of 7 held loads sent after the release", sent.size()));
+    for (int i = 0; i < 7 && i < sent.size(); i++) begin
+      check(sent[i].core == 3'(order[i]) && sent[i].thread == 4'd9 && sent[i].dest == DEST_NETWORK,
+            $sformatf("held load %0d sent from core %0d, expected core %0d", i, sent[i].core, order[i]));
+    end
+    for (int i = 0; i < sent.size(); i++) begin
+      for (int j = 0; j < i; j++) begin
+        check(sent[i].core != sent[j].core, $sformatf("core %0d load sent more than once", sent[i].core));
+      end
+    end
+
+    // Answer every load and finish it with a reissue
+    for (int i = 0; i < 7; i++) begin
+      expect_answer(order[i], ST_DEFERRED, 4'd9, '0, "held remote load");
+    end
+    for (int i = 0; i < 7 && sent.size() != 0; i++) begin
+      r = sent.pop_front();
+      respond(1'b1, int'(r.core), 9, r.seq, RS_OK, pattern(r.addr, 4'd9));
+      for (int k = 0; k < 7; k++) begin
+        if (order[k] == int'(r.core)) begin
+          issue(order[k], OP_LOAD, 4'd9, 2'd3, addresses[k], '0);
+        end
+      end
+      expect_answer(int'(r.core), ST_OK, 4'd9, pattern(r.addr, 4'd9), "held load reissue");
+    end
+    repeat (4) @(negedge clk);
+    for (int i = 0; i < 7; i++) begin
+      check(answers[order[i]].size() == 0, $sformatf("core %0d has %0d answers left", order[i],
+                                                      answers[order[i]].size()));
+    end
+    expect_no_request(4, "after the held loads");
+  endtask
+
   task automatic test_traffic();
     logic [1:0]  size;
 
@@ -2108,6 +2174,7 @@ module gmu_access_tb;
       end
       "traffic": begin
         test_backpressure();
+        test_held_order();
         test_traffic();
         test_throughput();
         test_reset();
@@ -2134,6 +2201,7 @@ module gmu_access_tb;
         test_retry_turn();
         test_retry_every_slot();
         test_backpressure();
+        test_held_order();
         test_traffic();
         test_throughput();
         test_reset();
