@@ -27,17 +27,21 @@ off and the tile's RTL, constraints and flow.
 
 Since the release, the RTL places each request with the configuration
 values of its acceptance cycle, compares READY slots by global address,
-keeps the request port's turn for a decision that finds the port full,
 holds a waiting lock retry's count of lost cycles until the retry is
 granted, commits register transfers only on their handshakes and serves
-the remote entries' answers in turn. The access unit was laid out again on
-that RTL (A20 at 4ae6349) and is signed off: `signoff run
-signoff/gmu_access.toml` reads SIGNOFF PASS on 0f3f1b3's sources (L33),
-which wrote its figures into `runs/signoff.csv`. The lock partition (R20
+the remote entries' answers in turn. Every decision that the access unit
+drops at its full request port now keeps a claim, and held-back requests
+are sent in the order first held back, before any other
+(`runs/request_port_claims.rst`, 0644eb5). The access unit was signed off
+on the RTL before that change: `signoff run signoff/gmu_access.toml` reads
+SIGNOFF PASS on 0f3f1b3's sources (L33, layout A20), which wrote its
+figures into `runs/signoff.csv`. Its layout on the claims (A21) had not
+finished when these figures were written, so the access unit has no
+sign-off on the current RTL. The lock partition (R20
 at 8874345) passes every check of its sign-off (L31, L32). The tile is not
 yet routed on the new RTL, so it has no sign-off, flat timing or handoff.
 The figures below are from those runs, and the bench figures from the tile
-bench at 0f3f1b3 (L33). CI (`.ci/run` on a clean checkout) passed on
+bench and the access bench at b0c596f, on the current RTL. CI (`.ci/run` on a clean checkout) passed on
 1b412cf (F27); later commits change only records and the README.
 
 | target | specification | measured | run, commit |
@@ -49,9 +53,10 @@ bench at 0f3f1b3 (L33). CI (`.ci/run` on a clean checkout) passed on
 | DRC, LVS, routing | clean | clean at both partitions | L33; L31 |
 | static IR drop inside a partition | 0.5% | 0.330% and 0.129% | L33; L31 |
 | die area (outline goals) | at most 7,300 and 14,700 um2 | 7,056 and 14,308 um2 | A20, R20 |
-| `access_rate`, `lock_rate` | at least 1.0 and 2.0 | 1.000 and 2.000 | tile bench, 0f3f1b3 (L33) |
-| `ready_latency`, `grant_latency` | at most 7 and 11 cycles | 6 and 10 | tile bench, 0f3f1b3 (L33) |
-| coverage, mutants | 90%; 85% and 70% in control | `gmu_access` 100% lines and branches, mutants 100% and 95% in control; `gmu_lock` 100%, 90.0% and 80.0% | L33; L31 |
+| `access_rate`, `lock_rate` | at least 1.0 and 2.0 | 1.000 and 1.970, `lock_rate` missed (2.000 before the claims) | tile bench workload run, b0c596f |
+| `ready_latency`, `grant_latency` | at most 7 and 11 cycles | 6 and 10 | tile bench, b0c596f |
+| lock retry under load | a retry loses at most one cycle in eight, held-back requests go first | `+test=retry_wait` worst 41, 39, 41 and 43 cycles after the denial (bound 56); access `+test=fairness` 32, 32, 32 (bound 34) and 27 to 31 on a shared lane (bound 45) | tile and access bench, b0c596f |
+| coverage, mutants | 90%; 85% and 70% in control | `gmu_access` 100% lines and branches, mutants 96.7% and 80.0% in control on 0644eb5 (mutant 90 caught since by a new case); `gmu_lock` 100%, 90.0% and 80.0% | U14; L31 |
 | `gmu_tile` routing | no overflow, no violation | first global route 19 edges over, 11 after repair, setup -0.133 ns at SS after repair, open | K53, d129107 |
 | `gmu_tile` sign-off | SIGNOFF PASS | not run on the new RTL | |
 | flat timing, budget set 2 | every context meets its budgets | not run; the step fails on any negative slack or port margin | |
@@ -59,6 +64,14 @@ bench at 0f3f1b3 (L33). CI (`.ci/run` on a clean checkout) passed on
 
 Closed since the release:
 
+- A lock retry under the tile's full lock load waited up to 159 cycles
+  after its denial (the tile bench's `+test=retry_wait`, bound `BACKOFF` +
+  40), because a retry dropped behind a link's turn at the request port
+  kept nothing. Every dropped decision now keeps a claim in a queue, the
+  oldest holding the turn, and a slot entering LOCK_WAIT takes the retry's
+  claim back, so that the retry still waits its backoff. The run reads 41,
+  39, 41 and 43 cycles, and the access bench's new shared-lane case 27 to
+  31 (61 before, bound 45).
 - The mended RTL passes all twelve runs of the tile bench, which now has
   cases for a configuration write that meets accepted requests, slots
   across a key mask change, register offers dropped by a reset with another
@@ -87,6 +100,18 @@ Closed since the release:
 
 Open:
 
+- `lock_rate` reads 1.970 on the claims at the workload run's seed, against
+  the specification's 2.0 (2.000 before). Over seeds 1 to 8, read outside
+  the sign-off runs, the old RTL gives 1.990 to 2.002 and the new 1.970 to
+  2.002. In the seed's window the lanes lost 17 cycles, 14 of them with an
+  op offered that was not taken; why was not traced
+  (`runs/request_port_claims.rst`, a pending row for the tile's goal).
+- The access unit is not laid out or signed off on the claims (A21 was in
+  its detailed route when these figures were written).
+- The tile bench's `+test=retry_wait` runs in `make bench` but is not among
+  the bench runs that the tile's sign-off configuration lists. The access bench's order case does
+  not cover a request held back only because claims wait while the path has
+  space.
 - `gmu_tile` is not routed. Its global route still overflows in the band
   where the east units' requests turn west towards the request switch at
   the crossing (x = 124 to 130 um). Holding the band to 40% cells past
