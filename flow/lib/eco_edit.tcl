@@ -104,25 +104,7 @@ proc route_dropped_nets {drc_report edit} {
   set bottom_layer M1
   if {[info exists ::route_bottom_layer]} { set bottom_layer $::route_bottom_layer }
   set_routing_layers -signal $bottom_layer-$max_routing_layer -clock $bottom_layer-$max_routing_layer
-
-  # The router can stop with DRT-1231, a pin without access point, on a net
-  # that the edit did not touch, where the routed wires around it leave no
-  # way in (run A21, the scan enable pin of a flop beside a new buffer).
-  # Route every signal net again on its guides then, with nothing fixed.
-  if {[catch {detailed_route -output_drc $drc_report -droute_end_iter $route_end_iteration -verbose 1} message]} {
-    if {![string match *DRT-1231* $message]} { error $message }
-    set dropped 0
-    foreach net [[ord::get_db_block] getNets] {
-      if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr dropped
-      }
-    }
-    puts "route: $edit stopped on a pin without access point, all $dropped routed signal nets routed again on their guides"
-    detailed_route -output_drc $drc_report -droute_end_iter $route_end_iteration -verbose 1
-  }
+  detailed_route -output_drc $drc_report -droute_end_iter $route_end_iteration -verbose 1
   set violations [detailed_route_num_drvs]
   puts "route: $violations violations left after $edit"
   if {$violations > 0} {
