@@ -35,14 +35,17 @@ are sent in the order first held back, before any other
 (`runs/request_port_claims.rst`, 0644eb5). The access unit was signed off
 on the RTL before that change: `signoff run signoff/gmu_access.toml` reads
 SIGNOFF PASS on 0f3f1b3's sources (L33, layout A20), which wrote its
-figures into `runs/signoff.csv`. Its layout on the claims (A21) had not
-finished when these figures were written, so the access unit has no
-sign-off on the current RTL. The lock partition (R20
+figures into `runs/signoff.csv`. Its layout on the claims (A21)
+routed clean and met timing after flavour swaps, but its slew ECO did not
+route, so the access unit has no final database or sign-off on the
+current RTL. The lock partition (R20
 at 8874345) passes every check of its sign-off (L31, L32). The tile is not
 yet routed on the new RTL, so it has no sign-off, flat timing or handoff.
 The figures below are from those runs, and the bench figures from the tile
-bench and the access bench at b0c596f, on the current RTL. CI (`.ci/run` on a clean checkout) passed on
-1b412cf (F27); later commits change only records and the README.
+bench and the access bench at b0c596f, on the current RTL. CI (`.ci/run`
+on a clean checkout) passed on f1a5a7f (F28). Later commits add and take
+out again a retry in the ECO reroute, and change records and the README,
+so the tree's flow is that of f1a5a7f.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -106,8 +109,13 @@ Open:
   2.002. In the seed's window the lanes lost 17 cycles, 14 of them with an
   op offered that was not taken; why was not traced
   (`runs/request_port_claims.rst`, a pending row for the tile's goal).
-- The access unit is not laid out or signed off on the claims (A21 was in
-  its detailed route when these figures were written).
+- The access unit is not signed off on the claims. A21 (0644eb5, die
+  86.400 x 84.240 um) routed to 0 violations in 42 min, and 81 flavour
+  swaps took its extracted setup from -50.9 ps to +15.2 ps at SS (hold
+  +6.0 ps at FF). The slew ECO's single buffer then stopped the detailed
+  router with DRT-1231 on the scan enable pin of a flop that the ECO did
+  not touch, and a retry that routed every signal net again on its guides
+  ended with 38 violations, so it was taken out again.
 - The tile bench's `+test=retry_wait` runs in `make bench` but is not among
   the bench runs that the tile's sign-off configuration lists. The access bench's order case does
   not cover a request held back only because claims wait while the path has
@@ -120,7 +128,10 @@ Open:
   registers clear of the pins moved the wall with them (K55, K56), and
   fixing the network port's receive buffers near their pins crowded the
   strip over the lock partition (K54), and reserving 0.15 of M2 and M4
-  instead of 0.2 overflowed more on M6 and M7 (K57). Setup after repair is
+  instead of 0.2 overflowed more on M6 and M7 (K57). On the lock
+  partition's final views (R20) instead of its early ones, the same
+  floorplan's first route overflowed 61 edges and setup read -166.3 ps
+  from `u_lock` into clock gate copies far from it (K58). Setup after repair is
   -0.133 ns at SS, on `noc_rx_valid` into clock gate copies far from their
   enable logic, through a 139 ps delay cell of the repair's hold step
   (`runs/runs.rst`, `runs/tile_back_end.rst`).
