@@ -43,7 +43,7 @@ at 8874345) passes every check of its sign-off (L31, L32). The tile is not
 yet routed on the new RTL, so it has no sign-off, flat timing or handoff.
 The figures below are from those runs, and the bench figures from the tile
 bench and the access bench at b0c596f, on the current RTL. CI (`.ci/run`
-on a clean checkout) passed on f1a5a7f (F28). Later commits add and take
+on a clean checkout) passed on f1a5a7f (F28) and on 1b92fb8 (F29). Later commits add and take
 out again a retry in the ECO reroute, and change records and the README,
 so the tree's flow is that of f1a5a7f.
 
