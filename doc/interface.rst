@@ -496,7 +496,10 @@ the unit's request path         round-robin over the eight links, and a retry on
                                 A request that finds the path full, or finds it held for an
                                 earlier such request, keeps its place. Such requests are sent
                                 in the order in which they were first held back, each before
-                                any other request, once the path has space
+                                any other request, once the path has space. A write of
+                                ``BACKOFF`` moves no held request. A held retry gives up its
+                                place only when a slot enters LOCK_WAIT, which starts its
+                                ``BACKOFF`` again
 the lock lanes                  units 0 and 1 use op lane 0. Units 2 and 3 and network
                                 requests use op lane 1, round-robin. An answer leaves on the
                                 lowest free of three result lanes, whatever its op's lane

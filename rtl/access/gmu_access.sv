@@ -101,6 +101,7 @@ module gmu_access
   logic [CORES-1:0]                  direct_valid;
 
   logic                              retry_request;
+  logic                              retry_claimed;
   logic                              retry_grant;
   logic [6:0]                        retry_slot;
   logic                              retry_sent;
@@ -262,6 +263,7 @@ module gmu_access
     .next_valid         (next_valid),
     .next_retry         (next_retry),
     .next_core          (next_core),
+    .retry_claimed      (retry_claimed),
     .answer_valid       (answer_valid),
     .answer_status      (answer_status),
     .answer_data        (answer_data),
@@ -292,6 +294,7 @@ module gmu_access
     .wait_entered  (wait_entered),
     .retry_sent    (retry_sent),
     .sent_slot     (sent_slot),
+    .retry_claimed (retry_claimed),
     .retry_request (retry_request),
     .retry_grant   (retry_grant),
     .retry_slot    (retry_slot)

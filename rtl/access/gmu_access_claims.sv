@@ -16,7 +16,8 @@ module gmu_access_claims
   output logic [2:0]       turn_core,
   output logic             next_valid,
   output logic             next_retry,
-  output logic [2:0]       next_core
+  output logic [2:0]       next_core,
+  output logic             retry_claimed
 );
 
   // One claim for each link and one for the retry engine
@@ -108,6 +109,9 @@ module gmu_access_claims
   assign next_valid = valid_q[1];
   assign next_retry = entry_q[1][3];
   assign next_core = entry_q[1][2:0];
+
+  // The retry engine asks while it holds a claim, whatever its count
+  assign retry_claimed = claimed_q[CORES];
 
 `ifndef SYNTHESIS
   // Check only after a reset of four cycles or more, because a netlist's

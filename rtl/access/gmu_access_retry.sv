@@ -10,6 +10,7 @@ module gmu_access_retry
   input  logic             wait_entered,
   input  logic             retry_sent,
   input  logic [6:0]       sent_slot,
+  input  logic             retry_claimed,
 
   output logic             retry_request,
   input  logic             retry_grant,
@@ -70,8 +71,10 @@ module gmu_access_retry
     end
   end
 
-  // Hold off while a retry is still deciding, to avoid a second retry of the
-  // same slot
-  assign retry_request = candidate_valid_q & (elapsed_q >= backoff) & ~in_stage_q;
+  // Ask once BACKOFF cycles have passed, and keep asking while a retry held
+  // back at the request port holds a claim there, whatever the count: a
+  // later write of BACKOFF changes no held request's place. Hold off while a
+  // retry is still deciding, to avoid a second retry of the same slot.
+  assign retry_request = candidate_valid_q & (retry_claimed | (elapsed_q >= backoff)) & ~in_stage_q;
 
 endmodule

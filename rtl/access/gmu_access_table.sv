@@ -27,6 +27,7 @@ module gmu_access_table
   output logic                  next_valid,
   output logic                  next_retry,
   output logic [2:0]            next_core,
+  output logic                  retry_claimed,
   output logic [CORES-1:0]      answer_valid,
   output logic [3:0]            answer_status,
   output logic [63:0]           answer_data,
@@ -326,7 +327,8 @@ module gmu_access_table
     .turn_core        (turn_core),
     .next_valid       (next_valid),
     .next_retry       (next_retry),
-    .next_core        (next_core)
+    .next_core        (next_core),
+    .retry_claimed    (retry_claimed)
   );
 
   // Build the request
