@@ -1559,6 +1559,171 @@ module gmu_access_tb;
     reset_unit();
   endtask
 
+  // Four requests are held back at a full request path: a LOAD, then a lock retry whose BACKOFF has passed, then
+  // two more LOADs after BACKOFF is raised. Once the path opens, its two entries leave in cycles 0 and 1 and the
+  // spare entry is free from cycle 1. The first held request is picked in cycle 0 or 1, because a held link asks
+  // every other cycle, so it decides by cycle 2 and leaves by cycle 3. The arbiter picks the next claim while
+  // the one before decides, so the other three follow one a cycle, by cycle 6. The bound of 16 leaves ten
+  // cycles for pipeline changes, while a retry that waits for the raised BACKOFF takes hundreds of cycles.
+  localparam int HELD_FIRST_BACKOFF = 24;
+  localparam int HELD_RAISED_BACKOFF = 1000;
+  localparam int HELD_LIMIT = 16;
+
+  // A retry that is still counting must wait for the raised BACKOFF. The count starts one cycle after the
+  // denial is sampled, and the pick, the decision and the output register take three more, so the retry
+  // leaves BACKOFF + 4 cycles after the denial. The check allows four more.
+  localparam int RAISED_RETRY_MARGIN = 8;
+
+  task automatic test_held_backoff();
+    // Core -1 stands for the retry
+    int          held_cores [4] = '{1, -1, 2, 5};
+    int          fill_cores [2] = '{3, 4};
+    logic [47:0] load_addresses [CORES];
+    logic [47:0] lock_address;
+    logic [6:0]  home;
+    logic [31:0] lock_local;
+    bit          beyond;
+    request_t    r;
+    bit          found;
+    int          opened;
+    int          dropped_before;
+    int          count;
+    int          gap;
+    string       figures;
+
+    $display("test: held requests keep their order when BACKOFF is raised at a full request path");
+    for (int c = 0; c < CORES; c++) begin
+      load_addresses[c] = find_address(1'b0, 2'd3);
+    end
+    lock_address = find_address(1'b0, 2'd3);
+    scramble(lock_address, home, lock_local, beyond);
+    deny_slot = 7'd15;
+    cfg_backoff = 10'(HELD_FIRST_BACKOFF);
+    sent.delete();
+
+    // Send the remote lock of core 0 thread 15
+    issue(0, OP_LOCK, 4'd15, 2'd3, lock_address, '0);
+    expect_answer(0, ST_DEFERRED, 4'd15, '0, "remote lock before the full path");
+    wait_request(r, found, 20);
+    check(found && r.dest == DEST_NETWORK && r.op == FOP_LOCK && !r.retry && {r.core, r.thread} == 7'd15,
+          "remote lock before the full path");
+    slot_seq[15] = ~slot_seq[15];
+    check(r.seq == slot_seq[15], "remote lock flips the sequence bit");
+
+    // Fill the request path, then hold back the first load
+    req_ready = 1'b0;
+    foreach (fill_cores[i]) begin
+      issue(fill_cores[i], OP_LOAD, 4'd9, 2'd3, load_addresses[fill_cores[i]], '0);
+      expect_answer(fill_cores[i], ST_DEFERRED, 4'd9, '0, "load that fills the path");
+    end
+    issue(held_cores[0], OP_LOAD, 4'd9, 2'd3, load_addresses[held_cores[0]], '0);
+    repeat (4) @(negedge clk);
+
+    // Deny the lock and let its retry be held back behind the load
+    dropped_before = dropped;
+    respond(1'b1, 0, 15, r.seq, RS_DENIED, '0);
+    repeat (HELD_FIRST_BACKOFF + 30) @(negedge clk);
+    check(dropped == dropped_before, "lock denial taken by its slot");
+
+    // Raise BACKOFF while both are held, then hold back two more loads
+    cfg_backoff = 10'(HELD_RAISED_BACKOFF);
+    repeat (4) @(negedge clk);
+    for (int i = 2; i < 4; i++) begin
+      issue(held_cores[i], OP_LOAD, 4'd9, 2'd3, load_addresses[held_cores[i]], '0);
+      repeat (3) @(negedge clk);
+    end
+    repeat (10) @(negedge clk);
+    count = answers[0].size();
+    foreach (held_cores[i]) begin
+      if (held_cores[i] >= 0) begin
+        count += answers[held_cores[i]].size();
+      end
+    end
+    check(count == 0 && sent.size() == 0,
+          $sformatf("%0d answers and %0d requests while the path is full", count, sent.size()));
+
+    // Open the path and collect the six requests
+    req_ready = 1'b1;
+    opened = cycle;
+    while (sent.size() < 6 && cycle < opened + HELD_RAISED_BACKOFF + 100) begin
+      @(negedge clk);
+    end
+    repeat (8) @(negedge clk);
+    check(sent.size() == 6, $sformatf("%0d requests sent after the path opened, expected 6", sent.size()));
+
+    // Check the path entries first, then the held requests in order and in time
+    figures = "";
+    for (int i = 0; i < 6 && i < sent.size(); i++) begin
+      r = sent[i];
+      gap = r.cycle - opened;
+      slot_seq[{r.core, r.thread}] = ~slot_seq[{r.core, r.thread}];
+      check(r.seq == slot_seq[{r.core, r.thread}], $sformatf("request %0d flips the sequence bit", i));
+      if (i < 2) begin
+        check(!r.retry && r.core == 3'(fill_cores[i]) && r.thread == 4'd9,
+              $sformatf("request %0d after the opening: core %0d thread %0d retry %0b, expected core %0d",
+                        i, r.core, r.thread, r.retry, fill_cores[i]));
+      end else if (held_cores[i - 2] < 0) begin
+        check(r.retry && {r.core, r.thread} == 7'd15 && r.dest == DEST_NETWORK && r.op == FOP_LOCK
+              && r.node == home && r.addr == lock_local,
+              $sformatf("request %0d after the opening: core %0d thread %0d retry %0b, expected the retry",
+                        i, r.core, r.thread, r.retry));
+      end else begin
+        check(!r.retry && r.core == 3'(held_cores[i - 2]) && r.thread == 4'd9 && r.dest == DEST_NETWORK,
+              $sformatf("request %0d after the opening: core %0d thread %0d retry %0b, expected core %0d",
+                        i, r.core, r.thread, r.retry, held_cores[i - 2]));
+      end
+      if (i >= 2) begin
+        figures = {figures, (i == 2) ? "" : ", ", $sformatf("%0d", gap)};
+        check(gap <= HELD_LIMIT, $sformatf("held request %0d left %0d cycles after the opening, the bound is %0d",
+                                           i - 2, gap, HELD_LIMIT));
+      end
+    end
+    $display("  held requests left %s cycles after the path opened, the bound is %0d", figures, HELD_LIMIT);
+
+    // Finish every load with a reissue
+    while (sent.size() != 0) begin
+      r = sent.pop_front();
+      if (!r.retry) begin
+        if (r.core != 3'(fill_cores[0]) && r.core != 3'(fill_cores[1])) begin
+          expect_answer(int'(r.core), ST_DEFERRED, 4'd9, '0, "held load");
+        end
+        respond(1'b1, int'(r.core), 9, r.seq, RS_OK, pattern(r.addr, 4'd9));
+        issue(int'(r.core), OP_LOAD, 4'd9, 2'd3, load_addresses[r.core], '0);
+        expect_answer(int'(r.core), ST_OK, 4'd9, pattern(r.addr, 4'd9), "held load reissue");
+      end
+    end
+
+    // Deny the retry, then raise BACKOFF while its count runs
+    cfg_backoff = 10'(HELD_FIRST_BACKOFF);
+    repeat (2) @(negedge clk);
+    respond(1'b1, 0, 15, slot_seq[15], RS_DENIED, '0);
+    repeat (HELD_FIRST_BACKOFF / 2) @(negedge clk);
+    cfg_backoff = 10'(HELD_RAISED_BACKOFF);
+    wait_request(r, found, HELD_RAISED_BACKOFF + 4 * RAISED_RETRY_MARGIN);
+    gap = r.cycle - denied_at;
+    slot_seq[15] = ~slot_seq[15];
+    check(found && r.retry && {r.core, r.thread} == 7'd15 && r.seq == slot_seq[15],
+          "retry after BACKOFF was raised during its count");
+    check(found && gap >= HELD_RAISED_BACKOFF && gap <= HELD_RAISED_BACKOFF + RAISED_RETRY_MARGIN,
+          $sformatf("retry %0d cycles after its denial, BACKOFF raised to %0d during the count", gap,
+                    HELD_RAISED_BACKOFF));
+    $display("  retry %0d cycles after its denial, BACKOFF raised from %0d to %0d during the count",
+             gap, HELD_FIRST_BACKOFF, HELD_RAISED_BACKOFF);
+
+    // Grant the lock
+    if (found) begin
+      respond(1'b1, 0, 15, r.seq, RS_GRANTED, '0);
+    end
+    issue(0, OP_LOCK, 4'd15, 2'd3, lock_address, '0);
+    expect_answer(0, ST_GRANTED, 4'd15, '0, "lock reissue after the raised BACKOFF");
+    expect_no_request(8, "after the lock reissue");
+    for (int c = 0; c < CORES; c++) begin
+      check(answers[c].size() == 0, $sformatf("core %0d has %0d answers left", c, answers[c].size()));
+    end
+    deny_slot = '1;
+    cfg_backoff = 10'(BACKOFF);
+  endtask
+
   // Configuration values and fairness
 
   // Drive the configuration inputs, with KEY_MASK0 alone set
@@ -2171,6 +2336,7 @@ module gmu_access_tb;
         test_retry_slots();
         test_retry_turn();
         test_retry_every_slot();
+        test_held_backoff();
       end
       "traffic": begin
         test_backpressure();
@@ -2200,6 +2366,7 @@ module gmu_access_tb;
         test_retry_slots();
         test_retry_turn();
         test_retry_every_slot();
+        test_held_backoff();
         test_backpressure();
         test_held_order();
         test_traffic();
