@@ -96,15 +96,53 @@ proc slew_violations {report} {
   return $found
 }
 
+# The nets of the pins that a detailed route stopped on with DRT-1231 (a
+# pin without access point), found in the router's output
+proc pins_without_access {said} {
+  set block [ord::get_db_block]
+  set nets [dict create]
+  foreach {-> pin_name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $said] {
+    set cut [string last / $pin_name]
+    set inst_name [string range $pin_name 0 [expr {$cut - 1}]]
+    set term_name [string range $pin_name [expr {$cut + 1}] end]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
+    if {$inst eq "NULL"} { error "eco: no cell $inst_name for the pin $pin_name that the router named" }
+    set iterm [$inst findITerm $term_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "eco: the pin $pin_name that the router named has no net" }
+    dict set nets [[$iterm getNet] getName] [$iterm getNet]
+  }
+  return $nets
+}
+
 # Route the nets whose wires were dropped, on M1 or the level's own bottom
 # layer to the top layer with the detailed router alone, and stop on any
-# violation left
+# violation left. Where the router stops on a pin without access point
+# (DRT-1231), on a net that the edit did not touch, that net's wires are
+# dropped too and the route runs again, up to three times; 'signoff help
+# closing' gives this remedy. A21's slew ECO stopped so on the scan enable
+# pin of a flop beside its one new buffer.
 proc route_dropped_nets {drc_report edit} {
   global max_routing_layer route_end_iteration out
   set bottom_layer M1
   if {[info exists ::route_bottom_layer]} { set bottom_layer $::route_bottom_layer }
   set_routing_layers -signal $bottom_layer-$max_routing_layer -clock $bottom_layer-$max_routing_layer
-  detailed_route -output_drc $drc_report -droute_end_iter $route_end_iteration -verbose 1
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter $route_end_iteration -verbose 1} message]
+    set said [utl::teeStringEnd]
+    if {!$failed} break
+    set nets [pins_without_access $said]
+    if {[dict size $nets] == 0 || $attempt >= 3} {
+      write_db $out/eco_failed.odb
+      error "${edit}'s detailed routing stopped: $message"
+    }
+    dict for {name net} $nets {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+      puts "route: $edit stopped on a pin without access point on net $name; its wires are dropped and the route runs again"
+    }
+  }
   set violations [detailed_route_num_drvs]
   puts "route: $violations violations left after $edit"
   if {$violations > 0} {
