@@ -137,6 +137,7 @@ module gmu_access_table
   logic                   taken;
   logic                   denied;
   logic                   enter_wait;
+  logic                   stage_late_q;
   logic                   filled;
 
   // Select the winner and its slot state
@@ -175,9 +176,11 @@ module gmu_access_table
     if (!reset_n) begin
       stage_valid_q <= 1'b0;
       stage_retry_q <= 1'b0;
+      stage_late_q <= 1'b0;
     end else begin
       stage_valid_q <= pick_valid;
       stage_retry_q <= retry_grant;
+      stage_late_q <= retry_grant & enter_wait;
     end
   end
 
@@ -289,7 +292,9 @@ module gmu_access_table
         endcase
       end
     end
-    if (is_retry && stage_state_q == LOCK_WAIT) begin
+    // A retry granted in the cycle in which a slot enters LOCK_WAIT is not
+    // sent, because that entry starts the retry's BACKOFF again
+    if (is_retry && stage_state_q == LOCK_WAIT && !stage_late_q) begin
       needs_request = 1'b1;
       state_write = 1'b1;
       decided_state = PENDING;
