@@ -39,8 +39,7 @@ RUNS ?= +test=workload \
         +test=remote \
         +test=model_cases \
         +test=random+seed=1 \
-        +test=random+seed=2 \
-        +test=retry_wait
+        +test=random+seed=2
 
 .PHONY: all build run
 all: run

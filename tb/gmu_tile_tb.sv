@@ -1593,7 +1593,11 @@ module gmu_tile_tb;
       "latency":     test_latency();
       "reset_core":  test_reset_core();
       "reset_regs":  test_reset_regs();
-      "locks":       test_locks();
+      "locks": begin
+        test_locks();
+        wait_until_idle("the lock cases", 3000);
+        test_retry_wait();
+      end
       "errors":      test_errors();
       "limits":      test_limits();
       "config": begin
