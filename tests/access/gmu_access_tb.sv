@@ -305,6 +305,68 @@ module gmu_access_tb;
     end
   end
 
+  // A DENIED sampled at the port in cycle D is registered, and its slot enters LOCK_WAIT at the end of cycle D+1.
+  // That edge clears the retry count and takes back the claim of a held retry. A retry granted by cycle D decides
+  // in D+1 and can still leave in D+2. A retry granted in D+1 must not go. Any later grant waits until the count,
+  // 0 in D+2, reaches BACKOFF in D+2+BACKOFF, then decides in the next cycle and leaves in the one after, so it
+  // leaves in D+4+BACKOFF or later. The count is compared with each cycle's BACKOFF, so the bound takes the least
+  // value seen since D+1.
+  localparam int DECIDED_LATEST = 2;
+  localparam int ENTRY_RETRY_DELAY = 4;
+
+  int        entered_at = -1;
+  int        entry_backoff = 0;
+  int        backoff_before = 0;
+  bit        denial_q [2];
+  bit        denial_to_slot_q [2];
+  bit        port_stalled_q;
+  int        flowed_q;
+  int        flowed_qq;
+  int        retries_checked = 0;
+
+  // Check every lock retry against the last LOCK_WAIT entry
+  always @(posedge clk) begin
+    if (in_reset) begin
+      entered_at = -1;
+      denial_q = '{1'b0, 1'b0};
+      port_stalled_q = 1'b0;
+      flowed_q = cycle;
+      flowed_qq = cycle;
+    end else begin
+      // Take the DENIED of two cycles ago, unless its slot dropped it
+      if (denial_q[1] && !(denial_to_slot_q[1] && rsp_dropped)) begin
+        entered_at = cycle - 2;
+        entry_backoff = backoff_before;
+      end
+      if (int'(cfg_backoff) < entry_backoff) begin
+        entry_backoff = int'(cfg_backoff);
+      end
+
+      // A retry pushed by D+1 may wait in the spare entry while the port stalls, so skip a retry that follows
+      // a stall unbroken since D+1
+      if (req_valid && req_retry && !port_stalled_q && entered_at >= 0 && cycle > entered_at + DECIDED_LATEST
+          && flowed_qq > entered_at) begin
+        retries_checked++;
+        check(cycle - entered_at >= entry_backoff + ENTRY_RETRY_DELAY,
+              $sformatf("retry of slot %0d shown %0d cycles after the DENIED of cycle %0d, allowed by %0d or from %0d",
+                        {req_core, req_thread}, cycle - entered_at, entered_at, DECIDED_LATEST,
+                        entry_backoff + ENTRY_RETRY_DELAY));
+      end
+
+      // Shift the history
+      denial_q[1] = denial_q[0];
+      denial_to_slot_q[1] = denial_to_slot_q[0];
+      denial_q[0] = rsp_valid && rsp_status == RS_DENIED;
+      denial_to_slot_q[0] = rsp_slot;
+      flowed_qq = flowed_q;
+      if (!req_valid || req_ready) begin
+        flowed_q = cycle;
+      end
+      port_stalled_q = req_valid && !req_ready;
+    end
+    backoff_before = int'(cfg_backoff);
+  end
+
   task automatic issue(int c, logic [3:0] op, logic [3:0] thread, logic [1:0] size,
                        logic [47:0] address, logic [63:0] data, bit now = 1'b0);
     if (!now) begin
@@ -1724,6 +1786,155 @@ module gmu_access_tb;
     cfg_backoff = 10'(BACKOFF);
   endtask
 
+  // The retry of one lock is held back at a full request path, and a second lock's DENIED arrives at an offset
+  // from the cycle in which the path opens. The path's entries leave in cycles 0 and 1 and it has space from
+  // cycle 1. The held retry asks every other cycle, whatever its space, so it is granted in cycle 0 or 1 and
+  // leaves in cycle 2 or 3. A DENIED in cycle -1 or 0 enters LOCK_WAIT in the cycle of that grant, which the
+  // retry monitor then checks. The sweep runs twice, the second time with the path opened one cycle later, so
+  // that each pass has the held retry asking in the other phase. Offsets from -4 to 8 take in DENIEDs while the
+  // path is full and DENIEDs after the retry has left. BACKOFF is kept small so that a retry that ignores the
+  // new entry stands out.
+  localparam int LATE_BACKOFF = 24;
+  localparam int LATE_FIRST_OFFSET = -4;
+  localparam int LATE_LAST_OFFSET = 8;
+
+  // At the latest both slots wait in LOCK_WAIT from the DENIED on, so the first retry leaves in D+4+BACKOFF. Its
+  // decision clears the count, so the next grant comes BACKOFF+1 cycles later and the second retry leaves
+  // BACKOFF+2 cycles after the first. The collection runs 16 cycles past that.
+  localparam int LATE_LIMIT = 2 * LATE_BACKOFF + 6 + 16;
+  localparam int LATE_OFFSETS = LATE_LAST_OFFSET - LATE_FIRST_OFFSET + 1;
+
+  task automatic test_retry_late_denial();
+    int          lock_cores [2] = '{0, 1};
+    int          lock_threads [2] = '{15, 4};
+    int          fill_cores [2] = '{3, 4};
+    logic [47:0] lock_addresses [2];
+    logic [47:0] load_addresses [2];
+    logic [6:0]  homes [2];
+    logic [31:0] locals [2];
+    logic        seqs [2];
+    bit          beyond;
+    request_t    r;
+    bit          found;
+    int          dropped_before;
+    int          opened;
+    int          denied;
+    int          retries;
+    int          loads;
+    int          lock;
+    int          pass;
+    int          offset;
+    int          next_gap;
+    string       gaps;
+    string       figures [2];
+
+    $display("test: a DENIED around the opening of a full request path restarts the BACKOFF of a held retry");
+    foreach (lock_addresses[i]) begin
+      lock_addresses[i] = find_address(1'b0, 2'd3);
+      scramble(lock_addresses[i], homes[i], locals[i], beyond);
+      load_addresses[i] = find_address(1'b0, 2'd3);
+    end
+    cfg_backoff = 10'(LATE_BACKOFF);
+
+    figures = '{"", ""};
+
+    for (int trial = 0; trial < 2 * LATE_OFFSETS; trial++) begin
+      pass = trial / LATE_OFFSETS;
+      offset = LATE_FIRST_OFFSET + trial % LATE_OFFSETS;
+      reset_unit();
+
+      // Send both remote locks
+      foreach (lock_cores[i]) begin
+        issue(lock_cores[i], OP_LOCK, 4'(lock_threads[i]), 2'd3, lock_addresses[i], '0);
+        expect_answer(lock_cores[i], ST_DEFERRED, 4'(lock_threads[i]), '0, "remote lock before the full path");
+        wait_request(r, found, 20);
+        check(found && r.dest == DEST_NETWORK && r.op == FOP_LOCK && !r.retry && r.core == 3'(lock_cores[i])
+              && r.thread == 4'(lock_threads[i]) && r.seq == 1'b1,
+              $sformatf("remote lock of core %0d thread %0d", lock_cores[i], lock_threads[i]));
+        seqs[i] = r.seq;
+      end
+
+      // Fill the request path
+      req_ready = 1'b0;
+      foreach (fill_cores[i]) begin
+        issue(fill_cores[i], OP_LOAD, 4'd9, 2'd3, load_addresses[i], '0);
+        expect_answer(fill_cores[i], ST_DEFERRED, 4'd9, '0, "load that fills the path");
+      end
+
+      // Deny the first lock and let its retry be held back
+      dropped_before = dropped;
+      respond(1'b1, lock_cores[0], lock_threads[0], seqs[0], RS_DENIED, '0);
+      repeat (LATE_BACKOFF + 30) @(negedge clk);
+      check(dropped == dropped_before && sent.size() == 0,
+            $sformatf("%0d responses dropped and %0d requests sent while the path is full",
+                      dropped - dropped_before, sent.size()));
+
+      // Deny the second lock at the offset, then open the path
+      @(negedge clk);
+      opened = cycle + 5 + pass;
+      denied = opened + offset;
+      responses.push_back('{denied, 1'b1, 3'(lock_cores[1]), 4'(lock_threads[1]), seqs[1], RS_DENIED, '0});
+      while (cycle < opened) begin
+        @(negedge clk);
+      end
+      req_ready = 1'b1;
+
+      // Grant each retry as it leaves
+      retries = 0;
+      loads = 0;
+      gaps = "";
+      next_gap = -1;
+      while (cycle <= denied + LATE_LIMIT) begin
+        @(negedge clk);
+        while (sent.size() != 0) begin
+          r = sent.pop_front();
+          if (!r.retry) begin
+            check(loads < 2 && r.core == 3'(fill_cores[loads]) && r.thread == 4'd9 && r.cycle - opened == loads,
+                  $sformatf("request of core %0d thread %0d in cycle %0d of the opening", r.core, r.thread,
+                            r.cycle - opened));
+            loads++;
+            continue;
+          end
+          lock = (retries < 2) ? retries : 1;
+          check(retries < 2 && r.core == 3'(lock_cores[lock]) && r.thread == 4'(lock_threads[lock])
+                && r.seq == ~seqs[lock] && r.dest == DEST_NETWORK && r.op == FOP_LOCK && r.node == homes[lock]
+                && r.addr == locals[lock],
+                $sformatf("retry %0d went to core %0d thread %0d, expected core %0d thread %0d", retries, r.core,
+                          r.thread, lock_cores[lock], lock_threads[lock]));
+          responses.push_back('{r.cycle + 4, 1'b1, r.core, r.thread, r.seq, RS_GRANTED, '0});
+          gaps = {gaps, (retries == 0) ? "" : ", ", $sformatf("%0d", r.cycle - denied)};
+          if (next_gap < 0 && r.cycle > denied) begin
+            next_gap = r.cycle - denied;
+          end
+          retries++;
+        end
+      end
+      check(loads == 2, $sformatf("%0d loads left the path, expected 2", loads));
+      check(retries == 2, $sformatf("%0d retries for two waiting slots", retries));
+      check(entered_at == denied,
+            $sformatf("retry monitor took the LOCK_WAIT entry in cycle %0d, expected %0d", entered_at, denied));
+      $display("  pass %0d, DENIED in cycle %0d of the opening, retries left %s cycles after it", pass, offset, gaps);
+      figures[pass] = {figures[pass], (offset == LATE_FIRST_OFFSET) ? "" : ", ",
+                       $sformatf("%0d:%0d", offset, next_gap)};
+
+      // Take both grants on the reissue
+      while (responses.size() != 0) begin
+        @(negedge clk);
+      end
+      repeat (4) @(negedge clk);
+      foreach (lock_cores[i]) begin
+        issue(lock_cores[i], OP_LOCK, 4'(lock_threads[i]), 2'd3, lock_addresses[i], '0);
+        expect_answer(lock_cores[i], ST_GRANTED, 4'(lock_threads[i]), '0, "lock reissue after its retry");
+      end
+      expect_no_request(LATE_BACKOFF + 8, "after the lock reissues");
+    end
+    foreach (figures[pass]) begin
+      $display("  pass %0d, next retry after the DENIED, offset:cycles, %s", pass, figures[pass]);
+    end
+    cfg_backoff = 10'(BACKOFF);
+    reset_unit();
+  endtask
+
   // Configuration values and fairness
 
   // Drive the configuration inputs, with KEY_MASK0 alone set
@@ -2276,6 +2487,7 @@ module gmu_access_tb;
   endtask
 
   task automatic end_run();
+    $display("retry monitor: %0d retries checked against the last LOCK_WAIT entry", retries_checked);
     $display("gmu_access_tb: %0d passed, %0d failed", passed, failed);
     if (failed > 0) begin
       $display("BENCH FAIL");
@@ -2337,6 +2549,7 @@ module gmu_access_tb;
         test_retry_turn();
         test_retry_every_slot();
         test_held_backoff();
+        test_retry_late_denial();
       end
       "traffic": begin
         test_backpressure();
@@ -2367,6 +2580,7 @@ module gmu_access_tb;
         test_retry_turn();
         test_retry_every_slot();
         test_held_backoff();
+        test_retry_late_denial();
         test_backpressure();
         test_held_order();
         test_traffic();
