@@ -80,14 +80,77 @@ access bench, retries on a shared lane 61 (bound 45)      31
 The ``lock_rate`` figures for seeds 2 to 8 were read from the workload run
 with ``+seed=N`` on both RTLs, outside the sign-off runs. On the change the
 sign-off figure misses the specification's 2.0, and the old RTL also reads
-below 2.0 on four of the eight seeds. Per-cycle probes of each unit's
-``req_`` port over the window of seed 1 (a copy of the bench with a bound
-probe, not committed) show the units sending 989 ops in 500 cycles against
-1,000 before. The lanes lost 17 cycles, 15 of them in the 50 cycles from
-cycle 3,867. In 14 of them a unit of the lane offered an op that was not
-taken, and in 3 neither unit offered one; on the old RTL the lanes lost 6.
-Why those ops were not taken was not traced. The figure stays open, and
+below 2.0 on four of the eight seeds.
+
+A copy of the bench with probes bound to the request switch and the lock
+partition (not committed) shows where seed 1's window loses its ops. The
+lanes carry two ops a cycle until cycle 3,877, when one bank's queue of six
+fills and takes an op only every other cycle. Ops for that bank then park in
+the lock partition's overflow queue, which releases them in order, so the
+ops behind them wait as well. With four ops parked, the partition lowers
+``op_ready`` on both lanes in cycles 3,888, 3,890, 3,892 and 3,894, which
+costs 8 lane cycles, and 2 more follow with no op offered. The claims change
+only the order in which the units offer their ops, and so which bank a burst
+falls on. Over seeds 1 to 40 the old RTL (22627f4) reads a mean of 1.9971,
+21 seeds below 2.0 and the lowest 1.976, and the claims (0644eb5) read
+1.9963, 24 seeds below 2.0 and the lowest 1.968, as does 711daba. The
+shortfall is therefore the lock partition's own, with six banks and an
+in-order overflow queue under random bank use. The figure stays open, and
 neither the RTL nor the run's window was changed for it.
+
+A held retry and a raised BACKOFF
+---------------------------------
+
+On 0644eb5 the retry engine asked only while its count of cycles since the
+last retry or LOCK_WAIT entry stood at ``BACKOFF`` or more, also while it
+held a claim. A write that raised ``BACKOFF`` above the count while the
+retry was held back therefore stopped it asking, and since the turn holder
+is served only while it asks, every request held behind it waited until the
+count reached the new value, up to 1,023 cycles, with the path free.
+
+A claim holder can stop asking in three ways. A link does so only in the
+cycle in which its decision is in the stage, and asks again if the decision
+is dropped. The retry engine does so in the cycle after its grant, likewise,
+and while its count is below ``BACKOFF``. Its candidate cannot vanish while
+it holds a claim, because a slot leaves LOCK_WAIT only through a retry that
+goes, and that removes the claim. So the retry engine now asks whenever it
+holds a claim, whatever its count (6a53009), and the interface's row for
+the request path states that a write of ``BACKOFF`` moves no held request
+and that a held retry gives up its place only when a slot enters LOCK_WAIT.
+
+Checking that last rule showed a hole in it. A retry granted in the very
+cycle in which a slot enters LOCK_WAIT was still decided and sent a cycle
+later, without its backoff, and on 6a53009 a retry dropped in that cycle
+before the path opened took its claim back and left right after the
+opening. Such a retry is now voided in the stage (711daba): it sends
+nothing and keeps no claim, and the retry goes ``BACKOFF`` cycles later.
+
+The access bench's retry run has two new cases. ``test_held_backoff``
+holds back a LOAD, the retry and, after ``BACKOFF`` is raised from 24 to
+1000, two more LOADs at a full path, then opens it. Cycles from the opening
+to each held request leaving:
+
+============= ========================= ===== =======
+RTL           LOAD, retry, LOAD, LOAD   bound verdict
+============= ========================= ===== =======
+0644eb5's     3, 925, 926, 927          16    FAIL
+6a53009       3, 4, 5, 6                16    PASS
+============= ========================= ===== =======
+
+``test_retry_late_denial`` holds a retry at a full path with ``BACKOFF``
+24 and delivers a second slot's DENIED at offsets of -4 to +8 cycles from
+the opening, in two phases. A monitor that now watches every retry of every
+run checks that none leaves between 3 and ``BACKOFF`` + 3 cycles after the
+last DENIED that put a slot in LOCK_WAIT. 0644eb5's RTL sent a retry 3
+cycles after the DENIED at 2 of the 26 offsets, 6a53009 at 5 (3, 5 and 7
+cycles), and 711daba at none; 711daba passes the whole retry run (104,843
+checks).
+
+The tile bench's ``+test=retry_wait`` now also runs at the end of
+``+test=locks``, so that the sign-off runs, which may be at most twelve,
+check the retry bound. The folded run fails on 22627f4 (4 retries over 56
+cycles after their denials, the worst 79) and passes on 711daba with 43,
+37, 38 and 39 cycles.
 
 Mutant 90
 ---------
