@@ -18,20 +18,28 @@ gmu_access,synth_cells,21664
 gmu_access,timed_endpoints,15502
 gmu_access,wire_length_um,234737
 gmu_lock,bench_access_rate,1
-gmu_lock,bench_cycles,6093
+gmu_lock,bench_cycles,6209
 gmu_lock,bench_grant_latency,10
-gmu_lock,bench_lock_rate,2
+gmu_lock,bench_lock_rate,1.97
 gmu_lock,bench_ready_latency,6
-gmu_lock,bench_remote_answer_worst,114
-gmu_lock,cell_area_um2,3465.1
+gmu_lock,bench_remote_answer_worst,123
+gmu_lock,bench_retries,80
+gmu_lock,bench_retry_load_lock_op_worst,39
+gmu_lock,bench_retry_load_lock_rate,1.98
+gmu_lock,bench_retry_wait_idle,24
+gmu_lock,bench_retry_wait_unit0,43
+gmu_lock,bench_retry_wait_unit1,37
+gmu_lock,bench_retry_wait_unit2,38
+gmu_lock,bench_retry_wait_unit3,39
+gmu_lock,cell_area_um2,3466.89
 gmu_lock,core_area_um2,13810.2
 gmu_lock,die_area_um2,14308.5
 gmu_lock,excepted_endpoints,0
 gmu_lock,exceptions,4
-gmu_lock,hold_slack_ns,0.004663
+gmu_lock,hold_slack_ns,0.005664
 gmu_lock,period_ns,1.176
-gmu_lock,power_mw,34.6677
-gmu_lock,setup_slack_ns,0.022598
+gmu_lock,power_mw,34.6639
+gmu_lock,setup_slack_ns,0.023537
 gmu_lock,synth_cells,20459
 gmu_lock,timed_endpoints,15172
-gmu_lock,wire_length_um,214830
+gmu_lock,wire_length_um,216597
