@@ -268,3 +268,10 @@ U11 ran ``signoff run signoff/gmu_access.toml --only mutants,coverage -j 3``
 on 4ae6349 in 18 min, and U12 the same on 9db8656 in 21 min, beside layout
 runs. Both failed only on the pending rows for coverage and mutants, which
 nothing failed under any more.
+
+The sign-off run L34, on the RTL with the request port's claims and the
+retry that keeps asking while it holds its claim, draws the same mutation
+as number 106 (``rtl/access/gmu_access_table.sv:261`` there, the record
+write enable forced to 1 on the IDLE path) and leaves it alone; the
+argument above stands. Its other 49 mutants are caught, mutant 90 of U14
+among them.
