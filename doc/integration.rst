@@ -388,21 +388,16 @@ empty in every GDS.
 Scan
 ----
 
-The tile has 48 chains on its west edge, each of at most 700 flops. Chains 0
-to 31 belong to the access units (8u to 8u+7 for unit u), 32 to 39 to the lock
-partition and 40 to 47 to the top's own logic. In ``shift``, drive
+The tile has 49 chains on its west edge, each of at most 700 flops and each
+on one clock. Chains 0 to 31 belong to the access units (8u to 8u+7 for unit
+u), 32 to 39 to the lock partition and 40 to 48 to the top's own logic, whose
+flops on ``clk_reg`` fill chains 47 and 48. In ``shift``, drive
 ``scan_en`` and ``scan_mode`` to 1 and both clocks at 10 ns. ``scan_mode``
 forces every clock gate on. In functional mode, hold ``scan_en`` and
 ``scan_mode`` at 0.
 
-Chains 40 to 43 hold flops of both clocks. Each passes from one clock to the
-other once, through a lockup latch (``DLLx1``, named ``scan_lockup_*``) that
-is clocked by the launching flop's clock and opens while that clock is low.
-The latch holds the launched bit until the clock falls, so the hop holds for
-half a shift period and does not rest on the skew between the two trees or
-between the two clock pins. The shift constraints still time the chain ports
-with both clocks aligned at the pins, so drive them aligned in shift as
-well. The latch does not invert and adds no shift cycle.
+The shift constraints time the chain ports with both clocks aligned at the
+pins, so drive them aligned in shift as well.
 
 The tile's timing rests on three rules for the test port, which the chip and
 the tester must keep:
@@ -450,21 +445,21 @@ shift check holds both at 1 and reads ``scan_out`` only after a shift edge.
      - ``u_lock``
      - ``clk``
      - 436 or 437 (R14)
-   * - 40 to 43
-     - tile
-     - ``clk`` and ``clk_reg``
-     - 696 or 697, with one lockup latch each (K37)
-   * - 44 to 47
+   * - 40 to 46
      - tile
      - ``clk``
-     - 696 or 697 (K37)
+     - 694 or 695 (K59)
+   * - 47 and 48
+     - tile
+     - ``clk_reg``
+     - 372 and 373 (K59)
 
 The scan flops have an inverting output (SDFHx1), and each chain ends in a
 buffer or an inverter so that it shifts upright: the bit driven on
-``scan_in`` arrives unchanged on ``scan_out``. All 48 chains shifted a
-pattern through their 22,274 flops and 4 lockup latches in order in the
-gate-level check of C11, at the tile's tree stage, also with ``clk_reg``
-2 ns early or late at the pins.
+``scan_in`` arrives unchanged on ``scan_out``. All 49 chains shifted a
+pattern through their 22,920 flops in order in the gate-level check of
+C15, on the tile's tree stage of K59 with the partitions' final netlists
+of A22 and R20.
 The tile's own netlist holds the top's chains, and each partition's netlist
 its own.
 

@@ -451,15 +451,15 @@ port            dir   width  meaning
 =============== ===== ====== ===========================================================
 ``scan_en``     in    1      shift enable, 0 in functional mode
 ``scan_mode``   in    1      test mode, 0 in functional mode. Forces every clock gate on
-``scan_in``     in    48     chain inputs. Chains 8u to 8u+7 are access unit u's, 32 to
-                             39 the lock partition's and 40 to 47 the tile's own
-``scan_out``    out   48     chain outputs, in the same order
+``scan_in``     in    49     chain inputs. Chains 8u to 8u+7 are access unit u's, 32 to
+                             39 the lock partition's and 40 to 48 the tile's own
+``scan_out``    out   49     chain outputs, in the same order
 =============== ===== ====== ===========================================================
 
 In the ``shift`` mode both clocks run at 10 ns and ``scan_en`` and
-``scan_mode`` are 1. A chain holds at most 700 flops. The tile's own 5,576
-flops fill its eight chains to 697, so four of them change from ``clk`` to
-``clk_reg`` once, through a lockup latch (see the integration notes, "Scan").
+``scan_mode`` are 1. A chain holds at most 700 flops, and no chain mixes the
+two clocks. The tile's own chains 40 to 46 hold its flops on ``clk`` and
+chains 47 and 48 those on ``clk_reg`` (see the integration notes, "Scan").
 
 Latency and throughput
 ----------------------

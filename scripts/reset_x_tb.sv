@@ -83,8 +83,8 @@ module reset_x_tb;
 
   logic scan_en = 1'b0;
   logic scan_mode = 1'b0;
-  logic [47:0] scan_in = '0;
-  logic [47:0] scan_out;
+  logic [48:0] scan_in = '0;
+  logic [48:0] scan_out;
 
   gmu_tile dut (.*);
 

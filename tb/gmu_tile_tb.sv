@@ -86,8 +86,8 @@ module gmu_tile_tb;
   // Test port
   logic          scan_en;
   logic          scan_mode;
-  logic [47:0]   scan_in;
-  logic [47:0]   scan_out;
+  logic [48:0]   scan_in;
+  logic [48:0]   scan_out;
 
   gmu_tile dut (.*);
 

@@ -39,8 +39,10 @@ set unbuffered_ports {core_*}
 # tile that the slew repair alone leaves unbuffered
 set max_wire_length 100
 
-# Scan
-set scan_chains 8
+# Scan, with nine chains for the top's 5,607 scan flops: seven for the
+# 4,862 on clk and two for the 745 on clk_reg, so that no chain mixes the
+# clocks and none holds more than 700
+set scan_chains 9
 set scan_max_flops 700
 set scan_port_offset 40
 set synchronizer_first_stages {*.first_stage*}

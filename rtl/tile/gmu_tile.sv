@@ -84,11 +84,13 @@ module gmu_tile
   // Test ports
   input  logic                              scan_en,
   input  logic                              scan_mode,
-  // The tile's own chains are stitched after synthesis
+  // The tile's own chains are stitched after synthesis. The top has one
+  // chain more than a partition, so that its flops of the two clocks fill
+  // chains of their own within 700 flops each.
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [(UNITS+2)*SCAN_CHAINS-1:0]  scan_in,
+  input  logic [(UNITS+2)*SCAN_CHAINS:0]    scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [(UNITS+2)*SCAN_CHAINS-1:0]  scan_out
+  output logic [(UNITS+2)*SCAN_CHAINS:0]    scan_out
 );
 
   localparam int LINKS = CORES;
@@ -379,7 +381,7 @@ module gmu_tile
   );
 
   // Tie off the tile's own chains
-  assign scan_out[TILE_CHAINS +: SCAN_CHAINS] = '0;
+  assign scan_out[TILE_CHAINS +: SCAN_CHAINS + 1] = '0;
 
   // Request switch
   gmu_tile_request_switch #(.MEMORY_SLOTS(MEMORY_SLOTS)) u_request_switch (
