@@ -30,43 +30,63 @@ values of its acceptance cycle, compares READY slots by global address,
 holds a waiting lock retry's count of lost cycles until the retry is
 granted, commits register transfers only on their handshakes and serves
 the remote entries' answers in turn. Every decision that the access unit
-drops at its full request port now keeps a claim, and held-back requests
-are sent in the order first held back, before any other
-(`runs/request_port_claims.rst`, 0644eb5). The access unit was signed off
-on the RTL before that change: `signoff run signoff/gmu_access.toml` reads
-SIGNOFF PASS on 0f3f1b3's sources (L33, layout A20), which wrote its
-figures into `runs/signoff.csv`. Its layout on the claims (A21)
-routed clean and met timing after flavour swaps, but its slew ECO did not
-route, so the access unit has no final database or sign-off on the
-current RTL. The lock partition (R20
-at 8874345) passes every check of its sign-off (L31, L32). The tile is not
-yet routed on the new RTL, so it has no sign-off, flat timing or handoff.
-The figures below are from those runs, and the bench figures from the tile
-bench and the access bench at b0c596f, on the current RTL. CI (`.ci/run`
-on a clean checkout) passed on f1a5a7f (F28) and on 1b92fb8 (F29). Later commits add and take
-out again a retry in the ECO reroute, and change records and the README,
-so the tree's flow is that of f1a5a7f.
+drops at its full request port keeps a claim, and held-back requests are
+sent in the order first held back, before any other. A held retry keeps
+asking while it holds its claim, whatever a later write of `BACKOFF`, and a
+retry granted in the cycle in which a slot enters LOCK_WAIT is not sent
+(`runs/request_port_claims.rst`, 711daba).
+
+Both partitions are signed off on that RTL. `signoff run
+signoff/gmu_access.toml` reads SIGNOFF PASS on A22's layout (L34), and
+`signoff run signoff/gmu_lock.toml` on R20's layout (L35), and both wrote
+their figures into `runs/signoff.csv`. Commit b207c0c then gave the tile
+nine scan chains of its own in place of eight, which widens the tile's
+`scan_in` and `scan_out` to 49 bits and changes the tile bench that both
+partitions' sign-off runs use. Both runs read SIGNOFF PASS again on
+34b2862's sources with every figure unchanged (L36, L37). The table's
+figures come from those runs. The access unit's layout needed no ECO script
+or metal patch outside the flow. The tile is not yet routed, so it has no
+sign-off, flat timing or handoff. CI (`.ci/run` on a clean checkout) passed
+on f1a5a7f (F28) and on 1b92fb8 (F29).
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| setup at SS | met | `gmu_access` +0.011 ns, `gmu_lock` +0.024 ns, routed, ECO'd and extracted | L33 on A20; L31 on R20 |
-| hold at FF | met | +0.007 ns and +0.006 ns | L33 on A20; L31 on R20 |
-| slew, load, port buffers | Liberty's and 0.32 ns | no pin over at either partition | L33; L31 |
-| clock-pin slew at TT, port skew | 60 ps, 58.8 ps | 25.2 and 35.6 ps; 34.0 and 36.2 ps | L33; L31 |
-| DRC, LVS, routing | clean | clean at both partitions | L33; L31 |
-| static IR drop inside a partition | 0.5% | 0.330% and 0.129% | L33; L31 |
-| die area (outline goals) | at most 7,300 and 14,700 um2 | 7,056 and 14,308 um2 | A20, R20 |
-| `access_rate`, `lock_rate` | at least 1.0 and 2.0 | 1.000 and 1.970, `lock_rate` missed (2.000 before the claims) | tile bench workload run, b0c596f |
-| `ready_latency`, `grant_latency` | at most 7 and 11 cycles | 6 and 10 | tile bench, b0c596f |
-| lock retry under load | a retry loses at most one cycle in eight, held-back requests go first | `+test=retry_wait` worst 41, 39, 41 and 43 cycles after the denial (bound 56); access `+test=fairness` 32, 32, 32 (bound 34) and 27 to 31 on a shared lane (bound 45) | tile and access bench, b0c596f |
-| coverage, mutants | 90%; 85% and 70% in control | `gmu_access` 100% lines and branches, mutants 96.7% and 80.0% in control on 0644eb5 (mutant 90 caught since by a new case); `gmu_lock` 100%, 90.0% and 80.0% | U14; L31 |
-| `gmu_tile` routing | no overflow, no violation | first global route 19 edges over, 11 after repair, setup -0.133 ns at SS after repair, open | K53, d129107 |
-| `gmu_tile` sign-off | SIGNOFF PASS | not run on the new RTL | |
+| setup at SS | met | `gmu_access` +0.025 ns, `gmu_lock` +0.024 ns, routed, ECO'd and extracted | L34 on A22; L35 on R20 |
+| hold at FF | met | +0.004 ns and +0.006 ns | L34 on A22; L35 on R20 |
+| slew, load, port buffers | Liberty's and 0.32 ns | no pin over at either partition | L34; L35 |
+| clock-pin slew at TT, port skew | 60 ps, 58.8 ps | 31.4 and 35.6 ps; 19.4 and 36.2 ps | L34; L35 |
+| DRC, LVS, routing | clean | clean at both partitions | L34; L35 |
+| static IR drop inside a partition | 0.5% | 0.437% and 0.130% | L34; L35 |
+| die area (outline goals) | at most 7,300 and 14,700 um2 | 7,278 and 14,308 um2 | A22, R20 |
+| `access_rate`, `lock_rate` | at least 1.0 and 2.0 | 1.000 and 1.970, `lock_rate` missed | tile bench workload run in L34 and L35 |
+| `ready_latency`, `grant_latency` | at most 7 and 11 cycles | 6 and 10 | L34, L35 |
+| lock retry under load | a retry loses at most one cycle in eight, held-back requests go first | worst 43, 37, 38 and 39 cycles after the denial (bound 56, the tile bench's locks run); access `+test=fairness` 32, 32, 32 (bound 34) and 27 to 31 on a shared lane (bound 45); held requests leave 3 to 6 cycles after the path opens with `BACKOFF` raised (bound 16) | L34, L35; access bench, 9792040 |
+| coverage, mutants | 90%; 85% and 70% in control | `gmu_access` 100% lines and branches, mutants 96.7% and 75.0% in control by the tile bench alone (30 of 30 and 19 of 20 with the access bench, survivor 106 argued); `gmu_lock` 100%, 90.0% and 80.0% | L34; L35 |
+| `gmu_tile` routing | no overflow, no violation | global routes 3 edges over by one track after repair, setup -27.5 ps judged at SS; not detail-routed | K59, b207c0c |
+| `gmu_tile` sign-off | SIGNOFF PASS | not run on the current RTL | |
 | flat timing, budget set 2 | every context meets its budgets | not run; the step fails on any negative slack or port margin | |
-| SLVT share, top channels | at most 32%, at most 12 um | access 3.0% at placement; channels of 11.66 um and a band of 11.88 um | A20; K53 |
+| SLVT share, top channels | at most 32%, at most 12 um | access 4.0% after the ECO; channels of 11.66 um and a band of 11.88 um | A22; K59 |
+| scan chains | at most 700 flops, no chain mixes the clocks | tile 694 or 695 on `clk`, 372 and 373 on `clk_reg`; 49 chains shift in order | K59, C15, C16 |
 
 Closed since the release:
 
+- A lock retry held back at the full request port stopped asking when a
+  write raised `BACKOFF` above its count, and every request held behind it
+  waited for the new count with the path free (925 to 927 cycles in the
+  access bench's new case, bound 16). The retry now asks while it holds its
+  claim, whatever its count, and a retry granted in the cycle in which a
+  slot enters LOCK_WAIT is voided, so that it waits its `BACKOFF` again. The
+  held requests leave 3 to 6 cycles after the path opens, and a monitor in
+  the access bench checks every retry against the last LOCK_WAIT entry.
+- The tile bench's `+test=locks` goes on with the `retry_wait` case, so that
+  the sign-off runs, which may be at most twelve, check the retry bound.
+- The tile's own logic has nine scan chains, seven on `clk` and two on
+  `clk_reg`, since its 5,607 scan flops no longer fitted eight chains of 700
+  and four of the eight changed clock through a lockup latch against the
+  plan (`runs/tile_scan_chains.rst`).
+- The ECO reroute drops the wires of a net whose pin the detailed router
+  finds without access point (DRT-1231) and routes again, up to three
+  times. A21's slew ECO had stopped so; A22's did not need it.
 - A lock retry under the tile's full lock load waited up to 159 cycles
   after its denial (the tile bench's `+test=retry_wait`, bound `BACKOFF` +
   40), because a retry dropped behind a link's turn at the request port
@@ -75,7 +95,7 @@ Closed since the release:
   claim back, so that the retry still waits its backoff. The run reads 41,
   39, 41 and 43 cycles, and the access bench's new shared-lane case 27 to
   31 (61 before, bound 45).
-- The mended RTL passes all twelve runs of the tile bench, which now has
+- The RTL passes all twelve runs of the tile bench, which now has
   cases for a configuration write that meets accepted requests, slots
   across a key mask change, register offers dropped by a reset with another
   payload on the bus, and remote answers under load.
@@ -87,9 +107,9 @@ Closed since the release:
   cycle, so the retry waited 2,632 cycles, until the load stopped.
 - The access unit's own bench catches mutants 24 (one slot's compare of a
   response's thread bit 3) and 30 (the retry engine's slot order past slot
-  8) with new table and retry cases. Mutant 105 survives as argued in
-  `runs/mutant_survivors.rst`: it writes an idle slot's record, which is
-  written again before it is read.
+  8) with new table and retry cases. Mutant 106 (105 before) survives as
+  argued in `runs/mutant_survivors.rst`: it writes an idle slot's record,
+  which is written again before it is read.
 - The flat timing step fails on negative setup or hold slack and on any
   port group over its budget, and `make test-checks` shows both failing on
   bad cases.
@@ -103,44 +123,43 @@ Closed since the release:
 
 Open:
 
-- `lock_rate` reads 1.970 on the claims at the workload run's seed, against
-  the specification's 2.0 (2.000 before). Over seeds 1 to 8, read outside
-  the sign-off runs, the old RTL gives 1.990 to 2.002 and the new 1.970 to
-  2.002. In the seed's window the lanes lost 17 cycles, 14 of them with an
-  op offered that was not taken; why was not traced
+- `lock_rate` reads 1.970 at the workload run's seed, against the
+  specification's 2.0. In the run's window one lock bank's queue fills, the
+  ops parked for it in the lock partition's in-order overflow queue hold up
+  those behind, and the partition lowers `op_ready` on both lanes in four
+  cycles. Over seeds 1 to 40, read outside the sign-off runs, the mean is
+  1.9963 with 24 seeds below 2.0, and 1.9971 with 21 below on the RTL
+  before the claims, so the miss is the lock partition's own at six banks
   (`runs/request_port_claims.rst`, a pending row for the tile's goal).
-- The access unit is not signed off on the claims. A21 (0644eb5, die
-  86.400 x 84.240 um) routed to 0 violations in 42 min, and 81 flavour
-  swaps took its extracted setup from -50.9 ps to +15.2 ps at SS (hold
-  +6.0 ps at FF). The slew ECO's single buffer then stopped the detailed
-  router with DRT-1231 on the scan enable pin of a flop that the ECO did
-  not touch, and a retry that routed every signal net again on its guides
-  ended with 38 violations, so it was taken out again.
-- The tile bench's `+test=retry_wait` runs in `make bench` but is not among
-  the bench runs that the tile's sign-off configuration lists. The access bench's order case does
-  not cover a request held back only because claims wait while the path has
-  space.
-- `gmu_tile` is not routed. Its global route still overflows in the band
-  where the east units' requests turn west towards the request switch at
-  the crossing (x = 124 to 130 um). Holding the band to 40% cells past
+- The access bench's order case does not cover a request held back only
+  because claims wait while the path has space, and its retry monitor
+  checks a retry against the last LOCK_WAIT entry but not against the
+  previous retry.
+- `gmu_tile` is not routed. K59, the first tile run on the current RTL,
+  with A22's and R20's views and nine tile chains, overflowed 3 edges on
+  its first global route and 3 after its repair round, each by one track,
+  at x = 129.4 to 130.5 um in the band. Setup after repair reads -27.5 ps
+  at SS judged (`u_access2/req_valid` into the memory port's stage
+  register) and -138.6 ps on the scan outputs, which shift times at 10 ns,
+  and hold +4.1 ps at FF. The stage stopped before detailed routing on the
+  overflow. The runs K53 to K58
+  took an older synthesized tile netlist from their build folder (5,576
+  flops, the RTL before fa8c0ff), so their figures hold for that netlist
+  (`runs/tile_scan_chains.rst`). On it, the global route overflowed in the
+  band where the east units' requests turn west towards the request switch
+  at the crossing (x = 124 to 130 um). Holding the band to 40% cells past
   those pins took the first route from 51 edges to 19 and the repaired
   route from 77 to 11 (K50, K53). Moving the east configuration copy's
-  registers clear of the pins moved the wall with them (K55, K56), and
-  fixing the network port's receive buffers near their pins crowded the
-  strip over the lock partition (K54), and reserving 0.15 of M2 and M4
-  instead of 0.2 overflowed more on M6 and M7 (K57). On the lock
-  partition's final views (R20) instead of its early ones, the same
-  floorplan's first route overflowed 61 edges and setup read -166.3 ps
-  from `u_lock` into clock gate copies far from it (K58). Setup after repair is
-  -0.133 ns at SS, on `noc_rx_valid` into clock gate copies far from their
-  enable logic, through a 139 ps delay cell of the repair's hold step
-  (`runs/runs.rst`, `runs/tile_back_end.rst`).
-- The access unit's core came out 0.432 um narrower and 2.16 um shorter in
-  A20 than in A19 (85.968 x 82.080 um), so the tile's floorplan, which
-  derives from the footprints, changes with it. The tile runs K53 to K57
-  used A19's views.
+  registers clear of the pins moved the wall with them (K55, K56), fixing
+  the network port's receive buffers near their pins crowded the strip over
+  the lock partition (K54), and reserving 0.15 of M2 and M4 instead of 0.2
+  overflowed more on M6 and M7 (K57). On R20's views the first route
+  overflowed 61 edges and setup read -166.3 ps from `u_lock` into clock
+  gate copies far from it (K58) (`runs/runs.rst`,
+  `runs/tile_back_end.rst`).
 - The access unit still runs the mirroring step, so its layout can differ
-  between runs. A20's detailed route took 118 minutes against A19's 57.
+  between runs. A22's detailed route took 52 minutes, A20's 118 and A19's
+  57.
 - The access bench's `+test=all`, which runs every case in one session and
   is not one of the sign-off runs, fails 21 checks, because an earlier case
   leaves slot 127 in a state that a later one does not expect. The bench
@@ -148,9 +167,9 @@ Open:
 - The tile's `core_` ports read as unbuffered in the electrical check
   (a `tool:` row in `signoff/pending`); `make check-port-nets` stands in.
   The row could not be tried again, since the tile has no new layout.
-- `make check-layout` counts the tile's four chains that change clock as a
-  fault, because the plan has no chain mix the clocks. The tile's 5,576
-  flops need the mix to stay within eight chains of 700.
+- `make views` does not write a partition's GDS, which its sign-off reads,
+  so `make final-gmu_access` must follow it (L34's first start stopped on
+  the missing file).
 
 Runs, causes and figures are in `runs/runs.rst`, `runs/tile_back_end.rst`,
 `runs/mutant_survivors.rst` and the other records in `runs/`. The status
