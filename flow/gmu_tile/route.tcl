@@ -32,11 +32,6 @@ set route_legalize_changed_only 1
 # K40 left one edge at the lock's clk pin 183 tracks over, on the clock
 # trunk's net alone, and stopped on its congestion.
 set route_reroute_whole 1
-
-# Give the whole reroute after repair 30 extra iterations. With ten, K59's
-# repaired routes kept three edges one track over in the band wall (x = 129.4
-# to 130.5 um), where its first routes also had three.
-set route_reroute_congestion_iterations 30
 set route_setup_options {-repair_tns 50 -max_passes 500}
 set route_hold_options {-max_buffer_percent 5}
 

@@ -122,10 +122,8 @@ for {set round 1} {$round <= $route_repair_rounds} {incr round} {
     detailed_placement {*}$legalize_options
     if {$changed_only} { restore_status $status }
     empty_report $out/congestion_repaired.rpt
-    set reroute_iterations $congestion_iterations
-    if {[info exists route_reroute_congestion_iterations]} { set reroute_iterations $route_reroute_congestion_iterations }
     with_partitions_as_cells {
-      global_route -congestion_report_file $out/congestion_repaired.rpt -congestion_iterations $reroute_iterations -allow_congestion
+      global_route -congestion_report_file $out/congestion_repaired.rpt -congestion_iterations $congestion_iterations -allow_congestion
     }
 
     # Leave the overflow to the stop limits where the level sets them, so
