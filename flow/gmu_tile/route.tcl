@@ -7,13 +7,6 @@
 # the band east of the crossing.
 set route_layer_adjustments {M2 0.2 M3 0.25 M4 0.2 M5 0.25 M6 0.15 M7 0.15}
 
-# Reserve 0.1 of the horizontal layers in the band around x = 130 um. K59's
-# repaired routes kept three edges one track over at x = 129.4 to 130.5 um,
-# where an M5 strap's vias stand in the band, and 30 extra iterations for the
-# reroute left the same three (K59b).
-set band_column {126.0 84.0 134.0 98.0}
-set route_region_adjustments [list $band_column M2 0.1 $band_column M4 0.1 $band_column M6 0.1]
-
 # Bound global routing to ten extra iterations and carry what overflow is
 # left on to the repair round, whose figures decide whether detailed
 # routing starts. Where overflow is left, the router takes the double

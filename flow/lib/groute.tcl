@@ -11,13 +11,6 @@ dict for {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# A level can reserve less of a layer in a region, in um
-if {[info exists route_region_adjustments]} {
-  foreach {box layer adjustment} $route_region_adjustments {
-    set_global_routing_region_adjustment $box -layer $layer -adjustment $adjustment
-  }
-}
-
 # Route the level's clock trunks on their own layers, where it names them.
 # The router gives that range to every clock net that clocks no register.
 if {[info exists clock_trunk_layers]} { set_routing_layers -clock $clock_trunk_layers }
