@@ -142,7 +142,11 @@ Open:
   at SS judged (`u_access2/req_valid` into the memory port's stage
   register) and -138.6 ps on the scan outputs, which shift times at 10 ns,
   and hold +4.1 ps at FF. The stage stopped before detailed routing on the
-  overflow. The runs K53 to K58
+  overflow. The three gcells hold the band's VDD and VSS M5 straps at x =
+  129.84 to 130.15 um. Thirty extra iterations for the reroute left the
+  same three (K59b), and a region adjustment of 0.1 there cut capacity
+  further instead of freeing it (K59c, 225 edges); both were taken out.
+  The runs K53 to K58
   took an older synthesized tile netlist from their build folder (5,576
   flops, the RTL before fa8c0ff), so their figures hold for that netlist
   (`runs/tile_scan_chains.rst`). On it, the global route overflowed in the
@@ -163,7 +167,10 @@ Open:
 - The access bench's `+test=all`, which runs every case in one session and
   is not one of the sign-off runs, fails 21 checks, because an earlier case
   leaves slot 127 in a state that a later one does not expect. The bench
-  also exits 0 on BENCH FAIL, so its callers read the verdict line.
+  also exits 0 on BENCH FAIL, so its callers read the verdict line. Its
+  `expect_no_request` task takes a request off the list of sent requests,
+  so where requests are still listed it consumes one without a failure;
+  the new held-request case counts the requests instead.
 - The tile's `core_` ports read as unbuffered in the electrical check
   (a `tool:` row in `signoff/pending`); `make check-port-nets` stands in.
   The row could not be tried again, since the tile has no new layout.
@@ -171,7 +178,8 @@ Open:
   so `make final-gmu_access` must follow it (L34's first start stopped on
   the missing file).
 
-Runs, causes and figures are in `runs/runs.rst`, `runs/tile_back_end.rst`,
+Runs, causes and figures are in `runs/runs.rst`, `runs/request_port_claims.rst`,
+`runs/tile_scan_chains.rst`, `runs/tile_back_end.rst`,
 `runs/mutant_survivors.rst` and the other records in `runs/`. The status
 after M3 and after M4 is in `runs/status_m3.rst` and `runs/status_m4.rst`.
 
