@@ -47,7 +47,9 @@ partitions' sign-off runs use. Both runs read SIGNOFF PASS again on
 figures come from those runs. The access unit's layout needed no ECO script
 or metal patch outside the flow. The tile is not yet routed, so it has no
 sign-off, flat timing or handoff. CI (`.ci/run` on a clean checkout) passed
-on f1a5a7f (F28) and on 1b92fb8 (F29).
+on 625834f (F30). The later commits take out again two tile global-route
+settings that did not help (K59b, K59c) and add records, so the tree's flow
+is that of 625834f less those settings.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
