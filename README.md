@@ -47,9 +47,9 @@ partitions' sign-off runs use. Both runs read SIGNOFF PASS again on
 figures come from those runs. The access unit's layout needed no ECO script
 or metal patch outside the flow. The tile is not yet routed, so it has no
 sign-off, flat timing or handoff. CI (`.ci/run` on a clean checkout) passed
-on 625834f (F30). The later commits take out again two tile global-route
-settings that did not help (K59b, K59c) and add records, so the tree's flow
-is that of 625834f less those settings.
+on 625834f (F30) and on 329e57f (F31). The later commits try and take out
+again a tile floorplan setting (K60) and add records, so the tree's flow is
+that of 329e57f.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -147,7 +147,9 @@ Open:
   overflow. The three gcells hold the band's VDD and VSS M5 straps at x =
   129.84 to 130.15 um. Thirty extra iterations for the reroute left the
   same three (K59b), and a region adjustment of 0.1 there cut capacity
-  further instead of freeing it (K59c, 225 edges); both were taken out.
+  further instead of freeing it (K59c, 225 edges), and moving the M5
+  straps half a pitch east left 7 edges after repair at other columns
+  (K60); all three were taken out.
   The runs K53 to K58
   took an older synthesized tile netlist from their build folder (5,576
   flops, the RTL before fa8c0ff), so their figures hold for that netlist
